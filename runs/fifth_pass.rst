@@ -133,6 +133,56 @@ stays the cause to remove; the next trials are a wider channel through the row
 and a place for ``u_rc_table`` outside the bottom corner, judged at global
 route first.
 
+Floorplan trial: ``u_rc_table`` beside ``u_window_table``
+-----------------------------------------------------------
+
+A second trial (build folder of its own, 4 threads, flow of 72527fd with one
+line of ``flow/geometry.tcl`` changed, not committed) kept ``u_rc_table`` at
+its x (1243 to 1660 um) and lowered it to the row of ``u_window_table``
+(y = 344 to 535 um). The row at y = 635 to 860 um then holds only
+``u_rx_staging_c`` and ``u_schedule_table``, with a corridor of 675 um between
+them. The partners of ``u_rc_table``'s pins lie around (1484, 637) um on the
+committed floorplan, so the SRAM stays among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - committed floorplan (fifth pass)
+     - trial
+   * - placement repair, setup
+     - -0.28 ns
+     - -0.02 ns
+   * - clock stage, setup / hold
+     - -0.50 / +0.03 ns
+     - -0.53 / -0.07 ns
+   * - first global route
+     - 0 overflow after 18 extra iterations
+     - 1 congested cell after 30 extra iterations (43 min)
+   * - setup on that route, before any repair
+     - -5.31 ns, TNS -424.8 ns
+     - -8.69 ns, TNS -1535.0 ns
+   * - hold on that route
+     - -0.75 ns
+     - -2.08 ns
+
+The congested cell is on Metal5 at (1793, 630) um, the west mouth of the
+channel between ``u_schedule_table`` and ``u_window_table``, and its nets are
+the schedule table's read data. With ``u_rc_table`` beside ``u_window_table``
+that mouth faces a 130 um gap instead of open floor, and the east tables'
+wiring, which leaves them westward, is squeezed through it. The worst path
+on the congested route is the register-port read, ``command_valid`` to
+``command_rdata[20]``, through a ``sg13g2_nor2b_1`` driving 0.43 pF and a
+``sg13g2_nor2_1`` driving 0.44 pF (3.9 and 4.1 ns): the read multiplexer's nets
+are drawn round the SRAMs as in the committed floorplan, only further. The
+timing was read from the stage's congested database
+(``5_1_grt_congested.odb``) with the stage's own commands, since the stage
+stops on any overflow. Rejected: both trials that took ``u_rc_table`` out of
+the row made the first global route worse, by crowding the channels that the
+east tables' wiring needs. What is left untried is to make the channels wider
+without crowding the east column: a narrower staging column, or the row's
+SRAMs moved apart along x.
+
 Rehearsal of the route repair on the fourth pass
 ------------------------------------------------
 

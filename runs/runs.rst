@@ -204,3 +204,14 @@ placement.rst.
      - not run
      -
      - the corner below ``u_window_table`` likely overflowed; rejected
+   * - floorplan trial, ``u_rc_table`` beside ``u_window_table`` (fifth_pass.rst), not committed
+     - 65c0d26
+     - first global route
+     - -8.69 (global route, before repair)
+     - -1535.0
+     - -2.08
+     - 1 congested cell after 30 extra iterations
+     - not run
+     -
+     - -5.31 ns on the committed floorplan at the same point; the east tables'
+       channel mouth crowded; rejected
