@@ -55,12 +55,17 @@ set tx_buffer_1_y [snap_y [expr {$core_notch_y - $tp_height}]]
 set table_x [snap_x [expr {$core_right - $::env(EAST_CHANNEL) - $sp64_width}]]
 set schedule_y [snap_y [expr {$tx_buffer_1_y - $channel - $sp64_height}]]
 set window_y [snap_y [expr {$schedule_y - $channel - $sp64_height}]]
-set rc_x [snap_x [expr {$table_x - $channel - $sp32_width}]]
+# u_rx_staging_c, u_rc_table and u_schedule_table stand in one row across the die, and Metal2 and Metal4, the
+# only vertical signal layers, are blocked over an SRAM. u_rx_staging_c stands 200 um west of the column and
+# u_rc_table midway between it and u_schedule_table, so that the two channels through the row are about
+# 230 um wide instead of 130 (fifth pass: north-south nets detoured by up to 8.7 mm round the row)
+set staging_c_x [snap_x [expr {$staging_x - 200.0}]]
+set rc_x [snap_x [expr {($staging_c_x + $tp_width + $table_x - $sp32_width) / 2.0}]]
 
 set macro_places [list \
   u_rx_staging_a $staging_x $staging_a_y \
   u_rx_staging_b $staging_x $staging_b_y \
-  u_rx_staging_c $staging_x $staging_c_y \
+  u_rx_staging_c $staging_c_x $staging_c_y \
   u_tx_buffer_0 $tx_buffer_0_x $top_row_y \
   u_tx_buffer_1 $tx_buffer_1_x $tx_buffer_1_y \
   u_schedule_table $table_x $schedule_y \

@@ -183,6 +183,53 @@ east tables' wiring needs. What is left untried is to make the channels wider
 without crowding the east column: a narrower staging column, or the row's
 SRAMs moved apart along x.
 
+Floorplan trial: wider channels through the row
+-----------------------------------------------
+
+The third trial (build folder of its own, 4 threads) keeps every SRAM in its
+row and widens the two channels through it: ``u_rx_staging_c`` stands 200 um
+west of the staging column (x = 229 to 915 um) and ``u_rc_table`` midway between
+it and ``u_schedule_table`` (x = 1144 to 1560 um), so that both channels are
+about 230 um wide instead of 130. The receive pins keep their places, since
+they follow the staging SRAMs' y only; channel C's west strip narrows from
+430 to 200 um beside its staging SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - committed floorplan (fifth pass)
+     - u_rc_table beside u_window_table
+     - wider channels
+   * - placement repair, setup
+     - -0.28 ns
+     - -0.02 ns
+     - -0.66 ns (TNS -2.35 ns)
+   * - clock stage, setup / hold
+     - -0.50 / +0.03 ns
+     - -0.53 / -0.07 ns
+     - -0.87 / +0.03 ns (707 hold buffers)
+   * - first global route
+     - 18 extra iterations, 8 min 47 s, 7,445,865 um
+     - 1 congested cell after 30 extra iterations, 43 min
+     - 8 extra iterations, 5 min 44 s, 7,098,710 um
+   * - setup on that route, before repair
+     - -5.31 / -424.8 ns
+     - -8.69 / -1535.0 ns
+     - -1.90 / -313.1 ns
+   * - global route stage, after repair
+     - -4.40 / -184.2 ns, hold -1.68 ns
+     - not run
+     - -0.92 / -21.5 ns, hold -0.38 ns
+
+The wider channels take 0.4 ns more at placement and the clock stage, where
+the estimates draw wires straight across SRAMs, and give it back several
+times over once the router has to go round them: 4.7 mm less wire, 3.4 ns
+less setup miss before repair and 3.5 ns less after it. This is the first
+change of the floorplan that improves the routed figures at the point where
+the flow's experiments are judged, and the flow takes it (``flow/geometry.tcl``).
+The trial's build goes on to a routed database as the sixth pass.
+
 Rehearsal of the route repair on the fourth pass
 ------------------------------------------------
 

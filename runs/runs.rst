@@ -215,3 +215,14 @@ placement.rst.
      -
      - -5.31 ns on the committed floorplan at the same point; the east tables'
        channel mouth crowded; rejected
+   * - floorplan trial, wider channels through the SRAM row (fifth_pass.rst), taken into the flow
+     - 65c0d26
+     - global route and its repair
+     - -0.92 (-1.90 before repair)
+     - -21.5
+     - -0.38
+     - 0 after 8 extra iterations
+     - not run
+     -
+     - -4.40 ns after the repair on the committed floorplan; 7,098,710 um of
+       wire against 7,445,865
