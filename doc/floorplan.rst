@@ -46,7 +46,7 @@ kit's abstracts, and found by instance name and master in ``flow/macros.tcl``:
      - R0
      - channel B region
    * - ``u_rx_staging_c``
-     - (429.60, 635.04)
+     - (229.44, 635.04)
      - R0
      - channel C region and the south strip
    * - ``u_tx_buffer_0``
@@ -66,7 +66,7 @@ kit's abstracts, and found by instance name and master in ``flow/macros.tcl``:
      - R0
      - the south strip
    * - ``u_rc_table``
-     - (1243.20, 669.06)
+     - (1143.84, 669.06)
      - R0
      - the dispatcher between the tables
 
@@ -81,6 +81,20 @@ east edge, and the rate-constrained table a full 130 um channel west of them:
 with the tables flush against the edge and 40 um between the rate-constrained
 and schedule tables, nets above and below the schedule table could only cross
 it, and global routing did not converge (runs/route_trial.rst).
+
+``u_rx_staging_c``, ``u_rc_table`` and ``u_schedule_table`` stand in one row
+across the die (y = 635 to 860 um). Metal2 and Metal4, the only vertical
+signal layers, are blocked over an SRAM, so every north-south net passes
+through the west strip or the two channels of that row. With the staging
+column straight and ``u_rc_table`` a channel west of the tables, those
+channels were 130 um wide, and the fifth pass's router detoured nets 0.3 mm
+long over 3.7 to 8.7 mm. ``u_rx_staging_c`` therefore stands 200 um west of the
+column and ``u_rc_table`` midway between it and ``u_schedule_table``, which
+makes both channels about 230 um wide; at global route this took the setup
+miss after repair from -4.40 to -0.92 ns (runs/fifth_pass.rst, floorplan
+trials). Two other places for ``u_rc_table`` (at the foot of the east column,
+and beside ``u_window_table``) crowded the east tables' channels and made the
+first global route worse.
 
 The plan's first places do not fit the outline as built: its top row overflowed
 the core, the staging column left no room for two halos beside
