@@ -26,7 +26,7 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/rtl/applied flow/synth.tcl
 
 # gate-level edit, placement and routing on a copy of the routed base; ECO_BASE may name a snapshot while
 # the base is rebuilt
-$(ECO_BUILD)/6_final.odb: $(ECO_BASE) eco/eco.tcl eco/late_drop_edit.tcl $(FLOW_COMMON) $(FLOW_ROUTE) flow/diode_split.tcl $(SDC_FILE)
+$(ECO_BUILD)/6_final.odb: $(ECO_BASE) eco/eco.tcl eco/late_drop_edit.tcl $(FLOW_COMMON) $(FLOW_ROUTE) flow/diode_split.tcl flow/route_renew.tcl $(SDC_FILE)
 	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	cp $(ECO_BASE) $(ECO_BUILD)/0_base.odb
 	FLOW_BUILD=$(ECO_BUILD) THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -no_splash -exit eco/eco.tcl > $(ECO_BUILD)/logs/6_eco.log 2>&1 || { tail -n 20 $(ECO_BUILD)/logs/6_eco.log; exit 1; }

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../flow/load.tcl
 source [file dirname [info script]]/../flow/route_common.tcl
 source [file dirname [info script]]/../flow/diode_split.tcl
+source [file dirname [info script]]/../flow/route_renew.tcl
 read_db $out/0_base.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
@@ -121,6 +122,10 @@ puts "eco nets changed: [unroute_changed $before]"
 reroute_global $out/reports/6_eco_congestion.rpt
 route_detailed $out/reports/6_eco_drc.rpt $out/reports/6_eco_antenna.rpt $out/6_eco_violations.odb 5 -ratio_margin 10
 split_and_reroute $out/reports/6_eco $out/6_eco_violations.odb 5 -ratio_margin 10
+if {[catch check_routed message]} {
+  write_db $out/6_eco_unrouted.odb
+  error $message
+}
 
 # plain fill only, since the kit's decap cells break M1.b
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -143,7 +143,7 @@ $(FLOW_STAMPS)/detail_route.sha: $(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl
 $(FLOW_BUILD)/5_route.odb: $(FLOW_STAMPS)/detail_route.sha
 	$(call openroad_stage,flow/detail_route.tcl,5_2_detail_route)
 
-$(FLOW_STAMPS)/route_repair.sha: $(FLOW_BUILD)/5_route.odb flow/route_repair.tcl $(FLOW_COMMON) $(FLOW_ROUTE) flow/diode_split.tcl $(SDC_FILE) FORCE
+$(FLOW_STAMPS)/route_repair.sha: $(FLOW_BUILD)/5_route.odb flow/route_repair.tcl $(FLOW_COMMON) $(FLOW_ROUTE) flow/diode_split.tcl flow/route_renew.tcl $(SDC_FILE) FORCE
 	$(call stage_inputs,$(DONT_USE_CELLS))
 
 $(FLOW_BUILD)/5_3_repair.odb: $(FLOW_STAMPS)/route_repair.sha

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/route_common.tcl
 source [file dirname [info script]]/diode_split.tcl
+source [file dirname [info script]]/route_renew.tcl
 read_db $out/5_route.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
@@ -46,10 +47,15 @@ report_functional
 # the changed nets lose their wires and are routed again, then the nets that the diodes took over the
 # fanout limit
 start_reroute
+puts "[renew_nets [changed_nets $before]] changed nets made again for the incremental router"
 unroute_changed $before
 reroute_global $out/reports/5_3_congestion.rpt
 route_detailed $out/reports/5_3_repair_drc.rpt $out/reports/5_3_repair_antenna.rpt $out/5_3_repair_violations.odb 3
 split_and_reroute $out/reports/5_3_repair $out/5_3_repair_violations.odb 3
+if {[catch check_routed message]} {
+  write_db $out/5_3_repair_unrouted.odb
+  error $message
+}
 write_db $out/5_3_repair.odb
 
 # timing on the rerouted wires, extracted after the database is written
