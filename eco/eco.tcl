@@ -20,8 +20,13 @@ foreach inst [$block getInsts] {
 # fill comes out so that the new cells find free sites; it is placed again after routing
 remove_fillers
 set before [net_shapes]
+puts "eco diodes renamed to close gaps in their names: [close_diode_names]"
 
 start_reroute
+# nets that the base left without a wire are routed with the edit's nets (fifth pass: 783 nets of its route
+# repair had none)
+set base_unrouted [unrouted_nets]
+puts "eco base nets without a wire, made again for the router: [renew_nets $base_unrouted]"
 
 source [file dirname [info script]]/late_drop_edit.tcl
 

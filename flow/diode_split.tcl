@@ -44,6 +44,7 @@ proc split_diode_nets {} {
     foreach diode $diodes {
       odb::dbInst_destroy $diode
     }
+    close_diode_names
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -91,4 +92,33 @@ proc split_and_reroute {prefix violations_db rounds args} {
     reroute_global ${prefix}_split_congestion.rpt
     route_detailed ${prefix}_drc.rpt ${prefix}_antenna.rpt $violations_db $rounds {*}$args
   }
+}
+
+# the antenna repair names its diodes ANTENNA_<n> from a count of those in the design, and a name that is
+# taken gives it no instance: it crashed (SIGSEGV in setDiodeLoc) in the ECO on a base whose diode split had
+# removed 7 diodes, leaving ANTENNA_1 to ANTENNA_445 with 438 in use. The highest numbers move into the gaps,
+# so that the names run from 1 without one missing
+proc close_diode_names {} {
+  set numbers {}
+  foreach inst [$::block getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+      dict set numbers $number $inst
+    }
+  }
+  set count [dict size $numbers]
+  set free {}
+  for {set number 1} {$number <= $count} {incr number} {
+    if {![dict exists $numbers $number]} {
+      lappend free $number
+    }
+  }
+  set renamed 0
+  foreach number [lsort -integer -decreasing [dict keys $numbers]] {
+    if {$number <= $count || ![llength $free]} continue
+    set target [lindex $free 0]
+    set free [lrange $free 1 end]
+    [dict get $numbers $number] rename ANTENNA_$target
+    incr renamed
+  }
+  return $renamed
 }

@@ -57,9 +57,8 @@ proc changed_nets {before} {
   return $names
 }
 
-# every signal net with two or more pins has a wire; the router's own check does not look at nets that it was
-# never given. Stops the stage with the first names
-proc check_routed {} {
+# names of the signal nets with two or more pins and no wire
+proc unrouted_nets {} {
   set missing {}
   foreach net [$::block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -68,6 +67,13 @@ proc check_routed {} {
       lappend missing [$net getName]
     }
   }
+  return $missing
+}
+
+# every signal net with two or more pins has a wire; the router's own check does not look at nets that it was
+# never given. Stops the stage with the first names
+proc check_routed {} {
+  set missing [unrouted_nets]
   if {[llength $missing]} {
     error "[llength $missing] nets have no wire: [lrange $missing 0 9]"
   }
