@@ -84,12 +84,77 @@ slow, hold at every corner).
      - +0.05
      - 5,023 nets changed, 2,381 SRAM nets rerouted
 
-The run had not finished its route repair stage when this record was written:
-its reroute of the changed and SRAM nets ended with 0 router violations after
-three antenna rounds (12, 1 and 1 nets), two nets over the fanout limit through
-their diodes (1 and 6 diodes) were split, and their reroute was still in its
-antenna rounds. Its rerouted figures, the final database and the sign-off run
-are not in this record.
+The route repair stage then rerouted the changed and SRAM nets (0 router
+violations after three antenna rounds of 12, 1 and 1 nets), split two nets that
+their diodes took over the fanout limit (1 and 6 diodes), rerouted them (0
+violations after their antenna rounds) and read, on its own extraction,
+-5.06 ns setup (TNS -59.07 ns) and -0.19 ns hold (TNS -0.87 ns). The finish
+stage wrote the GDS.
+
+Sign-off of the fifth pass
+--------------------------
+
+``signoff run signoff/ttes.toml --record -j 6`` on the fifth pass's final
+database (runs/signoff.csv):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fifth pass
+     - fourth pass
+   * - setup at slow
+     - -4.946 ns, 87 of 19,256 endpoints, -42.24 ns
+     - -2.42 ns, 135 endpoints, -99.5 ns
+   * - hold
+     - -0.131 ns at typical (3 endpoints), -0.203 ns at fast (6 endpoints,
+       -0.61 ns); met at slow
+     - -0.067 ns at slow, -0.080 ns at typical, -0.128 ns at fast
+   * - slew / capacitance at slow
+     - 48 / 35 pins (worst 9.93 ns, 665.7 fF on one net)
+     - 64 / 22 pins
+   * - clock buffer fanout
+     - met
+     - 17 clock buffers with 16 sinks
+   * - clock-pin slew at typical
+     - 642.55 ps on 116 of 9,323 pins
+     - 908 ps on 128 pins
+   * - own clock check (``make check_clock``, slow)
+     - registers 1.477 to 2.444 ns, mean 1.782 ns; SRAMs from 0.106 ns late
+       to 0.359 ns early; fails
+     - registers 1.141 to 2.563 ns, mean 1.474 ns; fails
+   * - LVS, routing check, extraction
+     - 783 opens, each a net with no wire at all; no open clock net and no
+       spacing or minimum-area marker
+     - 128 open clock nets at double width, 249 minimum-area and 3 spacing
+       markers
+
+The double-width rule's opens are gone, as are the clock fanout misses. The
+783 opens are a new fault of the route repair stage, found by this run:
+
+* Each of them is a net that the repair made (its driver is one of the
+  repair's hold, rebuffer, wire, fanout or load_slew buffers); 783 of the 785
+  new nets had no guide and no wire. The two that were routed are the diode
+  splits' nets, made after the global router's incremental mode started. The
+  stage starts that mode after the repair, and reconnecting one pin of each
+  new net did not bring the net to the router. The router's own check looks
+  only at the nets that it routed, and the extraction left those nets without
+  parasitics, so the stage's -5.06 ns counted them as wires of no length.
+* The nets that the repair changed and that already existed kept the guides of
+  the global routing stage: in a test on the fifth pass's detailed-route
+  database, two buffers inserted before the incremental mode started left
+  their new nets with no guide, and the two old nets kept 37 and 61 guides;
+  with the nets made again after the start, the new nets got 2 and 5 guides
+  and the old ones 19 and 16. So the repair's fix of a detoured net was routed
+  along the old detour: the worst setup path still loses 7.07 ns on
+  ``_69589_`` (``sg13g2_o21ai_1``, 665.7 fF), the net that crosses
+  ``u_rc_table``.
+
+Fix (7bf6fae): the nets that the repair made or changed are made again, under
+their names and with their pins, once the incremental mode has started, and
+the stage stops on any signal net with two or more pins and no wire. That
+check fails on this pass's final database (783 nets) and passes on its
+detailed-route database.
 
 Cause: one wall of SRAMs across the die
 ----------------------------------------
