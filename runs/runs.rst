@@ -226,3 +226,14 @@ placement.rst.
      -
      - -4.40 ns after the repair on the committed floorplan; 7,098,710 um of
        wire against 7,445,865
+   * - fifth pass, sign-off of the final database (fifth_pass.rst, signoff.csv)
+     - 65c0d26
+     - GDS, ``signoff run signoff/ttes.toml``: OPEN
+     - -4.946
+     - -42.24
+     - -0.203 (fast)
+     - 0
+     - clean (kit's deck)
+     - 1.315 + 1.133
+     - 783 nets made by the route repair left without a wire (opens in LVS,
+       routing and extraction); no open clock net, clock fanout met
