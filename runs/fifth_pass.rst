@@ -129,6 +129,41 @@ database (runs/signoff.csv):
      - 128 open clock nets at double width, 249 minimum-area and 3 spacing
        markers
 
+Excerpts from the sign-off run's ``timing/func/slow_1p08V_125C/setup.rpt``
+(the worst ``clk_core`` path, launch side from the register's clock pin) and
+from ``make check_clock`` on the final database::
+
+        5  103.7006    0.0634    0.2311    1.8907 ^ clkbuf_8_42__f_clk_core_regs/X (sg13g2_buf_16)
+        7   32.4592    0.0352    0.1335    2.0241 ^ clkbuf_leaf_1070_clk_core_regs/X (sg13g2_buf_16)
+                       0.0352    0.0010    2.0251 ^ command_addr[15]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_2)
+        3   22.5192    0.0997    0.4121    2.4372 v command_addr[15]$_DFFE_PP_/Q (sg13g2_sdfrbpq_2)
+        1    3.3213    0.1831    0.2554    2.6926 ^ _62988_/Y (sg13g2_nor4_1)
+        2   12.5265    0.0985    0.2464    2.9390 ^ _62989_/X (sg13g2_and2_1)
+        2   21.7191    0.1720    0.2729    3.2118 ^ _62990_/Y (sg13g2_nor2b_2)
+        2    8.8721    0.1727    0.2193    3.4312 v _62993_/Y (sg13g2_nand3_1)
+        2   80.5161    0.5286    0.5057    3.9368 ^ _62994_/Y (sg13g2_nor2_2)
+        2   15.0747    0.0577    0.2952    4.2320 ^ place28553/X (sg13g2_buf_8)
+        2   53.9631    0.3352    0.2589    4.4910 v _69033_/Y (sg13g2_nand2_2)
+        4   27.5914    0.0532    0.2603    4.7513 v place28327/X (sg13g2_buf_8)
+        1  665.6665    9.8569    7.0676   11.8188 ^ _69589_/Y (sg13g2_o21ai_1)
+        1    6.3095    1.3695    1.7071   13.5259 v _69590_/Y (sg13g2_a221oi_1)
+        1    9.8901    0.3123    0.4200   13.9459 ^ _69591_/Y (sg13g2_nand4_1)
+        1  180.1122    0.1677    0.2901   14.2359 ^ place27440/X (sg13g2_buf_8)
+        1   27.4014    0.1730    0.2677   14.5037 v _69592_/Y (sg13g2_nor3_2)
+        1    3.7310    0.1093    0.1584   14.6621 ^ _69593_/Y (sg13g2_a21oi_1)
+                       0.1093    0.0003   14.6624 ^ command_rdata[19]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)
+                                          14.6624   data arrival time
+
+   clk_core slow registers  9230  insertion min 1.477 mean 1.782 max 2.444 ns  skew 0.967 ns
+   FAIL  clk_core at slow: registers from 1.477 to 2.444 ns, more than 0.300 ns from the mean 1.782
+   clk_core fast registers  9230  insertion min 0.642 mean 0.816 max 1.244 ns  skew 0.602 ns
+   FAIL  clk_core at fast: registers from 0.642 to 1.244 ns, more than 0.300 ns from the mean 0.816
+   clk_reg  slow registers    93  insertion min 0.413 mean 0.423 max 0.433 ns  skew 0.020 ns
+   clk_reg  fast registers    93  insertion min 0.168 mean 0.178 max 0.188 ns  skew 0.019 ns
+   clk_core slow sram lead over the register mean: average 0.183 ns, from -0.106 to 0.359 ns
+   FAIL  an sram clock pin trails the register mean at slow
+   FAIL  sram lead at slow is 0.183 ns, not 0.2 to 0.4
+
 The double-width rule's opens are gone, as are the clock fanout misses. The
 783 opens are a new fault of the route repair stage, found by this run:
 
@@ -297,6 +332,12 @@ The trial's build goes on to a routed database as the sixth pass.
 
 Rehearsal of the route repair on the fourth pass
 ------------------------------------------------
+
+The rehearsal ran the route repair stage that the fifth pass's sign-off later
+found at fault (the nets it made were left without a wire, and the extraction
+gave them none). The check that the stage now ends with finds 539 nets
+without a wire in the rehearsal's database, so its figures below do not stand
+as a measure of the stage.
 
 The new ``flow/route_repair.tcl`` on the fourth pass's detailed-route
 database (build folder of its own, 4 threads): the extraction read -1.83 ns;

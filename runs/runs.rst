@@ -193,7 +193,8 @@ placement.rst.
      - router check clean
      -
      - repair on the extraction with estimates for new nets only: -0.22 ns
-       before the reroute, against -2.59 ns after the fourth pass's own stage
+       before the reroute, against -2.59 ns after the fourth pass's own stage;
+       539 nets left without a wire (found later), so the figure does not stand
    * - floorplan trial, ``u_rc_table`` at the foot of the east column (fifth_pass.rst), not committed
      - 65c0d26
      - first global route, stopped

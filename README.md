@@ -14,52 +14,57 @@ staging.
 ![routed layout](runs/final.png)
 
 The design is **not signed off**, and neither revision is. The table below
-holds the fourth routed pass, the last one put to the sign-off run (flow of
-3e91407; that run had not finished its DRC, goal and fault checks, so
-runs/signoff.csv still holds the third pass's record). A fifth pass (flow of
-8d81b17, runs/fifth_pass.rst) routes the clock trunk at double spacing and the
-default width instead of the double width that left 128 clock nets in two
-pieces, copies tree buffers down to 8 loads, repairs on the extraction with
-estimates for new nets only, and splits nets that antenna diodes take over the
-fanout limit. Its detailed route read -7.03 ns on the flow's extraction, worse
-than the fourth pass's -1.83 ns, because one row of three SRAMs crosses the
-die at y = 635 to 860 um and leaves two 130 um channels for every north-south
-net: Metal2 and Metal4, the only vertical signal layers, are blocked over an
-SRAM, and nets 0.3 mm long were routed over 3.7 to 8.7 mm round them. Its route
-repair had not finished when this was written, so it has no final database and
-no sign-off figures. The late-frame drop ECO has no routed database yet
-(runs/eco.rst). The misses are listed below and in `signoff/pending`.
+holds the fifth routed pass (RTL of 65c0d26, flow of 8d81b17), judged whole by
+`signoff run signoff/ttes.toml` with the verdict SIGNOFF OPEN (runs/signoff.csv,
+runs/fifth_pass.rst). Against the fourth pass it has no open clock net and no
+clock fanout miss, and the kit's DRC deck passes; it misses setup by 4.946 ns,
+hold by 0.203 ns at fast, slew, capacitance and clock-pin slew, and 783 nets
+that its route repair stage made have no wire (open in LVS, routing and
+extraction). Both causes were found in this pass and are fixed in the flow of
+the commits after it, not yet judged by a routed pass:
+
+* The route repair stage left the nets it made without guides, and routed the
+  nets it changed along their old, detoured guides; it now makes them again
+  once the incremental router has started and stops on any net without a wire
+  (flow/route_renew.tcl).
+* Three SRAMs stand in one row across the die, and Metal2 and Metal4 are
+  blocked over an SRAM, so north-south nets detoured by up to 8.7 mm through
+  two 130 um channels. The floorplan now widens both channels to about 230 um,
+  which took the global route stage from -4.40 to -0.92 ns (floorplan trials in
+  runs/fifth_pass.rst). A pass on it was still routing when this was written.
+
+The late-frame drop ECO ran on the fifth pass's database (runs/eco.rst). The
+misses are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the RTL of commit 3592256 (the frozen RTL with one change
-after the freeze) and the flow of commit 3e91407, built by `make gds` and
-judged by the checks of `signoff run signoff/ttes.toml` that had finished
-(fourth routed pass), unless the row names another run. "CI" is `.ci/run`. Records of the runs are in
+Figures come from the RTL of commit 65c0d26 (the frozen RTL with two changes
+after the freeze) and the flow of commit 8d81b17, built by `make gds` and
+judged by `signoff run signoff/ttes.toml` (fifth routed pass), unless the row
+names another run. "CI" is `.ci/run`. Records of the runs are in
 [runs/](runs/).
 
 | target | required | measured | run | state |
 | --- | --- | --- | --- | --- |
-| core clock, setup at slow 1.08 V 125 C | 8.70 ns, 0.26 ns uncertainty, 5% OCV | -0.28 ns after placement; -2.42 ns routed (135 of 19,256 endpoints, -99.5 ns) | fourth pass | open |
-| hold, every corner | 0.05 ns uncertainty | -0.067 ns at slow and -0.080 ns at typical on staging SRAM data inputs; -0.128 ns at fast on 100 endpoints | fourth pass | open |
-| register-port clock and crossings | 40 ns, asynchronous | crossings, constraints and exceptions pass in both modes | fourth pass | met |
+| core clock, setup at slow 1.08 V 125 C | 8.70 ns, 0.26 ns uncertainty, 5% OCV | -4.946 ns routed (87 of 19,256 endpoints, -42.24 ns); -0.92 ns at global route on the widened floorplan | fifth pass; floorplan trial | open |
+| hold, every corner | 0.05 ns uncertainty | met at slow; -0.131 ns at typical (3 endpoints), -0.203 ns at fast (6 endpoints) | fifth pass | open |
+| register-port clock and crossings | 40 ns, asynchronous | crossings, constraints and exceptions pass in both modes | fifth pass | met |
 | receive throughput | at least 3678 Mb/s per channel | 3678.2 Mb/s | bench `workload`, CI | met in RTL simulation |
 | transmit latency, slot to first word | at most 6 cycles, spread 0 | 5 cycles, spread 0 | bench `workload`, CI | met in RTL simulation |
 | utilization at RTL freeze | 52% | 51.9% on the L-shaped core of the 2645 x 1890 um die | CI | met |
-| global route | no overflow | 0 overflow | fourth pass | met |
-| size | about 32,000 cells (ceiling 64,000) | 57,412 synthesized cells at `RX_WINDOWS` 8 | fourth pass | above the estimate, within the ceiling |
-| static IR drop | 3% per rail | passes, fed only at the assumed strap crossings (595 VSS and 599 VDD points); power check passes | fourth pass | met |
-| gate-level simulation | every run, 4 starts, both netlists | 16 of 16 items pass | fourth pass | met |
-| RTL check | the final netlist matches the RTL | passes; the miss on `host_out_tkeep[0]` is gone with the RTL change | fourth pass | met |
-| DRC (kit's deck) | clean | clean in the third pass; not finished in the fourth pass's run | third pass | open |
-| clock insertion and skew | own bound: registers within 0.30 ns of the mean; SRAMs about 0.3 ns early | mean 1.47 ns at slow, registers 1.14 to 2.56 ns; SRAMs from 0.14 ns late to 0.39 ns early (`scripts/clock_skew.tcl` on the routed database) | fourth pass | open |
-| port-register skew | within 0.5 ns of the mean | all port registers within it | fourth pass | met |
-| clock-pin slew | 150 ps at typical | up to 908 ps on 128 of 9,323 pins, on leaves routed round SRAMs | fourth pass | open |
-| slew, capacitance, fanout | Liberty limits, 300 fF, 8 | 64 pins over slew, 22 over 300 fF, 17 clock buffers with 16 sinks | fourth pass | open |
-| LVS, routing check and extraction | clean | 128 opens, all on clock nets at double width and spacing, which also extract as open networks and carry 249 minimum-area and 3 spacing markers | fourth pass | open |
-| antennas, router check | clean | pass | fourth pass | met |
-| equivalence with the synthesized netlist | proved | passes, with the clock gates copied in the layout | fourth pass | met |
-| late-frame drop ECO | at most 300 cells added or moved, frozen macros, pins and tree | 67 added, 0 moved; stopped in detailed route (DRT-0206) on a double-width clock net of the base; its bench passes on the patched RTL | ECO run | open |
+| global route | no overflow | 0 overflow | fifth pass | met |
+| size | about 32,000 cells (ceiling 64,000) | 57,404 synthesized cells at `RX_WINDOWS` 8 | fifth pass | above the estimate, within the ceiling |
+| static IR drop | 3% per rail | passes, fed only at the assumed strap crossings (595 VSS and 599 VDD points); power 88.8 mW | fifth pass | met |
+| gate-level simulation | every run, 4 starts, both netlists | 16 of 16 items pass | fifth pass | met |
+| RTL check, equivalence | the final netlist matches the RTL; proved | pass | fifth pass | met |
+| DRC (kit's deck) | clean | clean | fifth pass | met |
+| clock insertion and skew | own bound: registers within 0.30 ns of the mean; SRAMs about 0.3 ns early | mean 1.782 ns at slow, registers 1.477 to 2.444 ns; SRAMs from 0.106 ns late to 0.359 ns early (`make check_clock` on the routed database) | fifth pass | open |
+| port-register skew | within 0.5 ns of the mean | all port registers within it | fifth pass | met |
+| clock-pin slew | 150 ps at typical | up to 642.55 ps on 116 of 9,323 pins, on leaves routed round SRAMs | fifth pass | open |
+| slew, capacitance, fanout | Liberty limits, 300 fF, 8 | 48 pins over slew, 35 over 300 fF; fanout met | fifth pass | open |
+| LVS, routing check and extraction | clean | 783 open nets, each one that the route repair made and left without a wire; no open clock net and no spacing or minimum-area marker | fifth pass | open |
+| antennas, router check | clean | pass | fifth pass | met |
+| late-frame drop ECO | at most 300 cells added or moved, frozen macros, pins and tree | 67 added, 0 moved; routed on the fifth pass (runs/eco.rst) | ECO run | open |
 
 ## What is closed and what is open
 
@@ -103,7 +108,7 @@ Closed:
   and clock tree and the 300-cell goal. The revision's status bits are
   `EVENT[10:8]`, present in the base and held at 0 there, so it adds no
   flip-flop.
-* Hand-off views (`make handoff`), built for the base: GDS, LEF abstract with
+* Hand-off views (`make handoff`), built for the base's fifth pass: GDS, LEF abstract with
   the L outline and the pin order of the integration notes (held by `make
   check_lef_pins`), Liberty models at slow, typical and fast, each written in
   a session of its own, netlists with and without supplies, SPEF and the SDC
@@ -117,27 +122,23 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 
-* The floorplan's row of SRAMs across the die (`u_rx_staging_c`,
-  `u_rc_table`, `u_schedule_table` at y = 635 to 860 um) leaves two 130 um
-  channels for all north-south wiring, and the detours round it set the worst
-  setup paths of the fifth pass (runs/fifth_pass.rst). A trial with
-  `u_rc_table` at the foot of the east column, which opens a corridor of about
-  675 um, did not converge in its first global route and was stopped; a wider
-  channel through the row or another place for that SRAM is next.
-* Routed setup, hold, slew and capacitance (fourth pass: -2.42 ns setup,
-  -0.128 ns hold at fast, 64 slew and 22 capacitance pins). The route repair
-  now repairs on the extraction with placement estimates for its new nets
-  only; on the fourth pass's routed database it read -0.68 ns setup and
-  -0.29 ns hold once rerouted and extracted, against -2.59 ns and -0.14 ns
-  from the fourth pass's own stage (rehearsal in runs/fifth_pass.rst). Hold misses at fast sat behind
-  clock leaves routed round SRAMs; splitting such leaves at the clock stage cut
-  the detoured clock nets from 40 to 8 at global route (experiment B in
-  runs/fourth_pass.rst), not in the committed flow.
-* LVS, routing and extraction opens on the double-width clock nets (fourth
-  pass) and the clock-buffer fanout misses: the fifth pass's flow removes both
-  causes, and is not yet judged by sign-off.
-* The ECO revision's routed database, sign-off run and hand-off views; the
-  base's views are built (`make handoff`), the ECO's are not.
+* Routed setup, hold, slew, capacitance and clock-pin slew (fifth pass:
+  -4.946 ns setup, -0.203 ns hold at fast, 48 slew and 35 capacitance pins,
+  642.55 ps clock-pin slew). The worst paths cross the row of SRAMs at
+  y = 635 to 860 um, whose channels the floorplan now widens from 130 to
+  about 230 um (-0.92 ns at global route against -4.40 ns; two other places
+  for `u_rc_table` made it worse). Its routed pass is not yet judged.
+* 783 nets without a wire in the fifth pass (LVS, routing, extraction): the
+  route repair stage's fault, fixed in the flow (flow/route_renew.tcl) and not
+  yet judged by a routed pass. Its earlier rehearsal on the fourth pass
+  (-0.68 ns) ran the same stage and left 539 nets without a wire, so that
+  figure does not stand.
+* The clock's own bound (registers within 0.30 ns of the mean after routing):
+  1.477 to 2.444 ns at slow in the fifth pass, on leaves routed round SRAMs.
+  Splitting such leaves at the clock stage cut the detoured clock nets from
+  40 to 8 at global route (experiment B in runs/fourth_pass.rst), not in the
+  committed flow.
+* The ECO revision's sign-off run and hand-off views (runs/eco.rst).
 * The review's row S4 (windows loaded late when many change at once) is open.
   Schedules must keep the interface document's load rule: no more than
   `RX_WINDOWS` windows open at once, the window `RX_WINDOWS` + 2 places earlier
