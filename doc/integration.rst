@@ -159,8 +159,10 @@ time and need no relation to either clock; each is released through a
 synchronizer inside the block.
 
 The models give these insertion delays from the clock port to the register
-clock pins, and these pin loads (base revision, fourth routed pass, views from
-``make handoff``; ``make handoff_figures`` prints them):
+clock pins, and these pin loads (base revision, fifth routed pass, views from
+``make handoff``; ``make handoff_figures`` prints them). That pass has 783 nets
+without a wire (runs/fifth_pass.rst), none of them a clock net, so its timing
+models and SPEF leave those nets' wire out:
 
 .. list-table::
    :header-rows: 1
@@ -170,23 +172,23 @@ clock pins, and these pin loads (base revision, fourth routed pass, views from
      - ``clk_reg`` insertion, min to max (ns)
      - ``clk_core`` / ``clk_reg`` pin load (fF)
    * - slow, 1.08 V 125 C
-     - 0.89 to 2.40
-     - 0.29 to 0.32
-     - 100.9 / 41.4
+     - 1.20 to 2.29
+     - 0.26 to 0.30
+     - 93.4 / 71.6
    * - typical, 1.20 V 25 C
-     - 0.56 to 1.76
-     - 0.19 to 0.21
-     - 93.2 / 40.1
+     - 0.80 to 1.68
+     - 0.17 to 0.20
+     - 86.5 / 70.1
    * - fast, 1.32 V -40 C
-     - 0.38 to 1.27
-     - 0.13 to 0.15
-     - 78.8 / 37.0
+     - 0.53 to 1.22
+     - 0.12 to 0.15
+     - 73.5 / 66.1
 
 The spread of ``clk_core`` comes from leaves that are routed round an SRAM
-(runs/fourth_pass.rst). Input pin loads at the slow corner are 2.4 to 76.5 fF
-on the channel receive ports, up to 35.7 fF on the host input stream (the
-unread ``host_in_tuser[15:11]`` load nothing), 3.8 to 21.8 fF on the register
-port, 2.7 to 74.7 fF on the scan ports and 10.8 to 30.2 fF on the resets.
+(runs/fifth_pass.rst). Input pin loads at the slow corner are 2.5 to 85.3 fF
+on the channel receive ports, up to 25.4 fF on the host input stream (the
+unread ``host_in_tuser[15:11]`` load nothing), 3.8 to 25.0 fF on the register
+port, 2.9 to 99.1 fF on the scan ports and 10.8 to 37.5 fF on the resets.
 
 Scan
 ----
