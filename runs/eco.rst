@@ -37,3 +37,40 @@ revision's bench (nine runs, all pass on the patched RTL; the drop cases fail
 on the base RTL), equivalence of the edited netlist with the patched synthesis
 (6 of 6), the rtl, structure, crossings and frozen checks, and the macro-place
 check, which fails with "is off its base place" when an SRAM is moved 3 um.
+
+Second and third runs, on the fifth pass's database
+---------------------------------------------------
+
+``make eco_gds ECO_THREADS=6 ECO_BASE=build/base5/6_final.odb`` (a copy of the
+fifth pass's final database, so that the base's own stages are not rerun
+after the floorplan change), flow of 7bf6fae and then of the commit after it.
+
+The second run (flow of 7bf6fae) placed the same 67 cells, moved none, and its
+detailed route reached 0 violations: the stop in the router's post-processing
+(DRT-0206 on a double-width clock net) is gone with the base's clock rule. It
+then crashed in its first antenna round::
+
+    [INFO GRT-0012] Found 4 antenna violations.
+    Signal 11 received
+     2# odb::dbInst::getBBox() in /usr/local/bin/openroad.bin
+     3# grt::RepairAntennas::setDiodeLoc(...)
+
+The antenna repair names a new diode ``ANTENNA_<n>`` from a count of the
+diodes in the design, and creating an instance under a name that is taken
+gives none. The base's route repair had split two nets and removed 7 of their
+diodes, which left ``ANTENNA_1`` to ``ANTENNA_445`` with 438 in use, so the
+first new name was taken. The diode split now moves the highest names into
+the gaps (``close_diode_names`` in ``flow/diode_split.tcl``), and the ECO does
+the same on its base first (7 renamed).
+
+The base's sign-off found 783 nets without a wire (runs/fifth_pass.rst). The
+ECO now makes every net of its base that has no wire again once the
+incremental router has started, so that they are routed with the edit's nets
+(783), and it ends with the check that every signal net with two or more pins
+has a wire.
+
+The third run placed the same 67 cells (0 moved, longest new output 720.8 um,
+181 nets changed and 2,554 SRAM nets rerouted), reached 0 router violations
+in its first detailed route and had inserted 46 and then 2 diodes in its
+antenna rounds when this record was written.
+
