@@ -238,3 +238,14 @@ placement.rst.
      - 1.315 + 1.133
      - 783 nets made by the route repair left without a wire (opens in LVS,
        routing and extraction); no open clock net, clock fanout met
+   * - sixth pass (sixth_pass.rst), route repair running when recorded
+     - 65c0d26
+     - detailed route (flow's extraction)
+     - -2.81
+     - -116.47
+     - -0.21
+     - 0
+     - router check clean
+     -
+     - widened channels through the SRAM row; -7.03 ns at the same stage in
+       the fifth pass

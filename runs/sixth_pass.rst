@@ -1,0 +1,45 @@
+Sixth routed pass: widened channels through the SRAM row
+========================================================
+
+The RTL of 65c0d26 (synthesis as in the fifth pass) through the flow of
+77bf060 (``u_rx_staging_c`` 200 um west of the staging column and
+``u_rc_table`` midway between it and ``u_schedule_table``, so that both
+channels through the SRAM row are about 230 um; doc/floorplan.rst) and, from
+the route repair stage on, of 7bf6fae and the commit after it (nets that the
+repair makes or changes made again after the incremental router starts, the
+check for nets without a wire, diode names closed after a split). Built in a
+build folder of its own: floorplan to global route at 4 threads (the third
+floorplan trial of runs/fifth_pass.rst, whose stage results this pass keeps),
+detailed route and later stages at 8 threads.
+
+Stages against the fifth pass
+-----------------------------
+
+Functional view at every stage (scan enable and scan mode held at 0, setup at
+slow, hold at every corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - sixth pass, setup WNS / TNS (ns), hold WNS (ns)
+     - fifth pass
+   * - placement repair
+     - -0.66 / -2.35
+     - -0.28 / -2.07
+   * - clock tree and repair
+     - -0.87 / -3.29, +0.03 (707 hold buffers)
+     - -0.50 / -3.29, +0.03 (738 hold buffers)
+   * - first global route (8 extra iterations, 0 overflow)
+     - -1.90 / -313.1, -0.48
+     - -5.31 / -424.8, -0.75 (18 extra iterations)
+   * - global route stage, after repair
+     - -0.92 / -21.5, -0.38
+     - -4.40 / -184.2, -1.68
+   * - detailed route (flow's extraction)
+     - -2.81 / -116.47, -0.21; 0 router violations after two antenna rounds
+       (103 and 3 diodes)
+     - -7.03 / -486.7, -0.53
+
+The route repair stage was running when this record was written; its
+figures, the final database and the sign-off run are not in it.
