@@ -31,7 +31,9 @@ the commits after it, not yet judged by a routed pass:
   blocked over an SRAM, so north-south nets detoured by up to 8.7 mm through
   two 130 um channels. The floorplan now widens both channels to about 230 um,
   which took the global route stage from -4.40 to -0.92 ns (floorplan trials in
-  runs/fifth_pass.rst). A pass on it was still routing when this was written.
+  runs/fifth_pass.rst). A sixth pass on it read -2.81 ns after detailed route,
+  against -7.03 ns in the fifth pass, and was in its route repair stage when
+  this was written (runs/sixth_pass.rst).
 
 The late-frame drop ECO ran on the fifth pass's database (runs/eco.rst). The
 misses are listed below and in `signoff/pending`.
