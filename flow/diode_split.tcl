@@ -44,7 +44,6 @@ proc split_diode_nets {} {
     foreach diode $diodes {
       odb::dbInst_destroy $diode
     }
-    close_diode_names
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -94,10 +93,12 @@ proc split_and_reroute {prefix violations_db rounds args} {
   }
 }
 
-# the antenna repair names its diodes ANTENNA_<n> from a count of those in the design, and a name that is
-# taken gives it no instance: it crashed (SIGSEGV in setDiodeLoc) in the ECO on a base whose diode split had
-# removed 7 diodes, leaving ANTENNA_1 to ANTENNA_445 with 438 in use. The highest numbers move into the gaps,
-# so that the names run from 1 without one missing
+# the antenna repair names its diodes ANTENNA_<n>, counting on from the number of diodes in the design at its
+# first call in a session, and a name that is taken gives it no instance: it crashed (SIGSEGV in setDiodeLoc)
+# in the ECO on a base whose diode split had removed 7 diodes, leaving ANTENNA_1 to ANTENNA_445 with 438 in
+# use. The highest numbers move into the gaps, so that the names run from 1 without one missing. Only at the
+# start of a session, before any detailed route: the router keeps the names it read, and a diode renamed
+# after it had run stopped it (DRT-0297, inst not found)
 proc close_diode_names {} {
   set numbers {}
   foreach inst [$::block getInsts] {

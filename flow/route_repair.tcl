@@ -11,6 +11,7 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+puts "diodes renamed to close gaps in their names: [close_diode_names]"
 
 # the nets that the repair makes or changes take placement estimates and every other net keeps the wire that
 # the routing stage extracted at each corner: estimates first, then the extraction read over them. With the
