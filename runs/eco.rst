@@ -71,6 +71,18 @@ has a wire.
 
 The third run placed the same 67 cells (0 moved, longest new output 720.8 um,
 181 nets changed and 2,554 SRAM nets rerouted), reached 0 router violations
-in its first detailed route and had inserted 46 and then 2 diodes in its
-antenna rounds when this record was written.
+in its first detailed route after antenna rounds of 46 and 2 diodes, split
+three nets that their diodes took over the fanout limit, and stopped in the
+reroute after the split::
+
+    [ERROR DRT-0297] inst ANTENNA_473 not found in db
+
+The split had closed the gaps in the diode names by renaming diodes, and the
+detailed router, which had already read the design in that session, looked
+the old name up. The names are now closed only at the start of a session,
+before any detailed route: the antenna repair counts on from the number of
+diodes at its first call in a session (in the fifth pass's route repair it
+inserted 2 diodes after a split had left 7 gaps, without a crash), so gaps
+made later in the session do no harm. A fourth run was routing when this
+record was written.
 

@@ -41,5 +41,7 @@ slow, hold at every corner).
        (103 and 3 diodes)
      - -7.03 / -486.7, -0.53
 
-The route repair stage was running when this record was written; its
-figures, the final database and the sign-off run are not in it.
+The route repair stage was restarted once its first start had shown that the
+diode-name fix renamed diodes after a detailed route (the ECO's DRT-0297,
+runs/eco.rst); it was running with the corrected flow when this record was
+written. Its figures, the final database and the sign-off run are not in it.
