@@ -124,7 +124,10 @@ puts "eco longest new output: [format %.1f [expr {$largest / double($microns)}]]
 # the changed nets lose their wires and are routed again, then the nets that the diodes took over the
 # fanout limit
 puts "eco nets changed: [unroute_changed $before]"
-reroute_global $out/reports/6_eco_congestion.rpt
+if {[global_route_checked $out/reports/6_eco_congestion.rpt -end_incremental]} {
+  write_db $out/6_eco_congested.odb
+  error "incremental global route of the ECO left congestion; see $out/reports/6_eco_congestion.rpt"
+}
 route_detailed $out/reports/6_eco_drc.rpt $out/reports/6_eco_antenna.rpt $out/6_eco_violations.odb 5 -ratio_margin 10
 split_and_reroute $out/reports/6_eco $out/6_eco_violations.odb 5 -ratio_margin 10
 if {[catch check_routed message]} {

@@ -88,7 +88,9 @@ proc split_and_reroute {prefix violations_db rounds args} {
     detailed_placement
     check_placement -verbose
     unroute_changed $before
-    reroute_global ${prefix}_split_congestion.rpt
+    if {[global_route_checked ${prefix}_split_congestion.rpt -end_incremental]} {
+      error "incremental global route of the split nets left congestion"
+    }
     route_detailed ${prefix}_drc.rpt ${prefix}_antenna.rpt $violations_db $rounds {*}$args
   }
 }

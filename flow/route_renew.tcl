@@ -1,12 +1,11 @@
-# Nets that a repair made or changed before the global router's incremental mode started, made again once it
-# has started, and a check that every net with a driver and a load has a wire after detailed routing.
+# Routing of what a repair or an ECO changed on a routed database.
 #
-# The incremental mode (global_route -start_incremental) takes only the nets that change after it starts. In a
-# session read from a routed database it cannot start before the repair (fifth pass: GRT-0703 once the new
-# nets took placement estimates), and reconnecting one pin of a net that the repair made did not bring that
-# net to the router: the fifth pass's route repair left 783 of its 785 new nets with no guide and no wire
-# (hold, rebuffer, wire, fanout and load_slew buffers' outputs), while its own router check and extraction
-# reported nothing. A net made again after the start is routed, as the nets of the diode splits were.
+# The incremental global route (global_route -start_incremental) takes only the nets that change after it
+# starts. The fifth pass's route repair started it after its repair, and its 783 new nets got no guide and
+# no wire while its own router check and extraction reported nothing; the nets it changed kept the guides of
+# the global routing stage. The route repair stage therefore routes globally in full after its repair; the ECO,
+# whose edits follow the start, makes the nets that its base left without a wire again after the start, since
+# a net made after the start is routed, as the diode splits' nets were.
 
 # makes each named signal net again under its own name, with its pins, signal type and rule; the old net and
 # its wire go. Returns the count
@@ -47,16 +46,6 @@ proc renew_nets {names} {
   return $renewed
 }
 
-# names of the nets whose pins differ from a net_shapes record, new nets included
-proc changed_nets {before} {
-  set names {}
-  dict for {name pins} [net_shapes] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    lappend names $name
-  }
-  return $names
-}
-
 # names of the signal nets with two or more pins and no wire
 proc unrouted_nets {} {
   set missing {}
@@ -78,4 +67,23 @@ proc check_routed {} {
     error "[llength $missing] nets have no wire: [lrange $missing 0 9]"
   }
   puts "every signal net with two or more pins has a wire"
+}
+
+# global route judged by the router's own words as well as by its congestion report: the incremental mode
+# writes no report, and the sixth pass's route repair read "0 congested cells" from the missing file while the
+# router had warned of congestion (GRT-0115), after which the detailed router refused the guides (DRT-0352).
+# Returns the count of congested cells, at least 1 after the warning
+proc global_route_checked {report args} {
+  file delete -force $report
+  set log $report.log
+  tee -file $log [list global_route {*}$args -allow_congestion -congestion_report_file $report]
+  set file [open $log]
+  set text [read $file]
+  close $file
+  set cells [report_count $report]
+  if {$cells == 0 && [string first GRT-0115 $text] >= 0} {
+    set cells 1
+  }
+  puts "global route: $cells congested cells"
+  return $cells
 }

@@ -47,10 +47,19 @@ report_functional
 
 # the changed nets lose their wires and are routed again, then the nets that the diodes took over the
 # fanout limit
-start_reroute
-puts "[renew_nets [changed_nets $before]] changed nets made again for the incremental router"
+# the changed nets lose their wires and every net gets new guides from a full global route, which weighs the
+# changed nets against all the others. Routed incrementally, the 2,624 changed nets of the sixth pass left
+# congestion that the detailed router refused (DRT-0352); routed along the guides of the global routing stage,
+# the fifth pass's repaired nets took their old detours
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
 unroute_changed $before
-reroute_global $out/reports/5_3_congestion.rpt
+if {[global_route_checked $out/reports/5_3_congestion.rpt -congestion_iterations 30]} {
+  write_db $out/5_3_repair_congested.odb
+  error "global route after the repair left congestion; see $out/reports/5_3_congestion.rpt"
+}
 route_detailed $out/reports/5_3_repair_drc.rpt $out/reports/5_3_repair_antenna.rpt $out/5_3_repair_violations.odb 3
 split_and_reroute $out/reports/5_3_repair $out/5_3_repair_violations.odb 3
 if {[catch check_routed message]} {
