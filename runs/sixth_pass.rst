@@ -41,7 +41,26 @@ slow, hold at every corner).
        (103 and 3 diodes)
      - -7.03 / -486.7, -0.53
 
-The route repair stage was restarted once its first start had shown that the
-diode-name fix renamed diodes after a detailed route (the ECO's DRT-0297,
-runs/eco.rst); it was running with the corrected flow when this record was
-written. Its figures, the final database and the sign-off run are not in it.
+Route repair
+------------
+
+The stage's first start was stopped once the diode-name fix was found to
+rename diodes after a detailed route (the ECO's DRT-0297, runs/eco.rst). The
+second, with the corrected flow, repaired on the extraction to -0.85 ns setup
+(TNS -2.39 ns) and +0.05 ns hold, made the 2,624 changed nets again for the
+incremental global router, and stopped at the start of the detailed route::
+
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    incremental global route: 0 congested cells left to the detailed router
+    ...
+    [ERROR DRT-0352] Input route guides are congested.
+
+The incremental route writes no congestion report, and the stage's count read
+the missing file as no congestion. Routed incrementally, against the fixed
+wires of every other net, the 2,624 nets could not be spread. The stage now
+routes globally in full after the repair (every net gets new guides, the
+changed ones weighed against all others), and judges a global route by the
+router's congestion warning as well as its report
+(``global_route_checked`` in ``flow/route_renew.tcl``). The third start, with
+that flow, was running when this record was written; its figures, the final
+database and the sign-off run are not in it.
