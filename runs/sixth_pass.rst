@@ -61,6 +61,8 @@ wires of every other net, the 2,624 nets could not be spread. The stage now
 routes globally in full after the repair (every net gets new guides, the
 changed ones weighed against all others), and judges a global route by the
 router's congestion warning as well as its report
-(``global_route_checked`` in ``flow/route_renew.tcl``). The third start, with
+(``global_route_checked`` in ``flow/route_renew.tcl``; in a session where a
+stub in place of ``global_route`` printed the router's GRT-0115 warning it
+counted 1, and 0 without it). The third start, with
 that flow, was running when this record was written; its figures, the final
 database and the sign-off run are not in it.
