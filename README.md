@@ -35,7 +35,7 @@ the commits after it, not yet judged by a routed pass:
   against -7.03 ns in the fifth pass, and was in its route repair stage when
   this was written (runs/sixth_pass.rst).
 
-The late-frame drop ECO ran on the fifth pass's database (runs/eco.rst). The
+The late-frame drop ECO was being routed on the fifth pass's database (runs/eco.rst). The
 misses are listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -66,7 +66,7 @@ names another run. "CI" is `.ci/run`. Records of the runs are in
 | slew, capacitance, fanout | Liberty limits, 300 fF, 8 | 48 pins over slew, 35 over 300 fF; fanout met | fifth pass | open |
 | LVS, routing check and extraction | clean | 783 open nets, each one that the route repair made and left without a wire; no open clock net and no spacing or minimum-area marker | fifth pass | open |
 | antennas, router check | clean | pass | fifth pass | met |
-| late-frame drop ECO | at most 300 cells added or moved, frozen macros, pins and tree | 67 added, 0 moved; routed on the fifth pass (runs/eco.rst) | ECO run | open |
+| late-frame drop ECO | at most 300 cells added or moved, frozen macros, pins and tree | 67 added, 0 moved on the fifth pass's database; its detailed route reaches 0 violations, and its run through the antenna rounds and diode splits was not finished when this was written (runs/eco.rst) | ECO run | open |
 
 ## What is closed and what is open
 
