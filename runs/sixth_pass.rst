@@ -64,5 +64,7 @@ router's congestion warning as well as its report
 (``global_route_checked`` in ``flow/route_renew.tcl``; in a session where a
 stub in place of ``global_route`` printed the router's GRT-0115 warning it
 counted 1, and 0 without it). The third start, with
-that flow, was running when this record was written; its figures, the final
+that flow, reached the same repair, and its full global route left 0
+congested cells by both counts; it was in its detailed route when this record
+was written; its figures, the final
 database and the sign-off run are not in it.
