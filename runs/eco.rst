@@ -83,6 +83,10 @@ the old name up. The names are now closed only at the start of a session,
 before any detailed route: the antenna repair counts on from the number of
 diodes at its first call in a session (in the fifth pass's route repair it
 inserted 2 diodes after a split had left 7 gaps, without a crash), so gaps
-made later in the session do no harm. A fourth run was routing when this
-record was written.
+made later in the session do no harm. The fourth run, with the names closed
+at its start only, placed the same cells, routed to 0 violations through its
+antenna rounds (46, 2 and 2 diodes), split the same three nets and rerouted
+them to 0 violations without the stop; it was in its last antenna rounds when
+this record was written, so it has no final database, GDS or sign-off run
+here.
 

@@ -65,6 +65,7 @@ router's congestion warning as well as its report
 stub in place of ``global_route`` printed the router's GRT-0115 warning it
 counted 1, and 0 without it). The third start, with
 that flow, reached the same repair, and its full global route left 0
-congested cells by both counts; it was in its detailed route when this record
-was written; its figures, the final
+congested cells by both counts; its detailed route of the changed nets took about
+25 minutes to 0 violations, and its first antenna round inserted 216 diodes;
+it was in its antenna rounds when this record was written; its figures, the final
 database and the sign-off run are not in it.
