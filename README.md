@@ -24,8 +24,9 @@ extraction). Both causes were found in this pass and are fixed in the flow of
 the commits after it, not yet judged by a routed pass:
 
 * The route repair stage left the nets it made without guides, and routed the
-  nets it changed along their old, detoured guides; it now makes them again
-  once the incremental router has started and stops on any net without a wire
+  nets it changed along their old, detoured guides; it now routes globally in
+  full after its repair, judges that route by the router's congestion warning
+  as well as its report, and stops on any net without a wire
   (flow/route_renew.tcl).
 * Three SRAMs stand in one row across the die, and Metal2 and Metal4 are
   blocked over an SRAM, so north-south nets detoured by up to 8.7 mm through
@@ -132,7 +133,9 @@ Open (each in `signoff/pending` with its figure):
   for `u_rc_table` made it worse). Its routed pass is not yet judged.
 * 783 nets without a wire in the fifth pass (LVS, routing, extraction): the
   route repair stage's fault, fixed in the flow (flow/route_renew.tcl) and not
-  yet judged by a routed pass. Its earlier rehearsal on the fourth pass
+  yet judged by a routed pass. The global route stage's own incremental
+  reroute still counts congestion from a report that mode never writes
+  (pending global-route-count). Its earlier rehearsal on the fourth pass
   (-0.68 ns) ran the same stage and left 539 nets without a wire, so that
   figure does not stand.
 * The clock's own bound (registers within 0.30 ns of the mean after routing):
