@@ -189,7 +189,10 @@ Fix (7bf6fae): the nets that the repair made or changed are made again, under
 their names and with their pins, once the incremental mode has started, and
 the stage stops on any signal net with two or more pins and no wire. That
 check fails on this pass's final database (783 nets) and passes on its
-detailed-route database.
+detailed-route database. The sixth pass then showed that routing the
+2,624 nets made again incrementally left congested guides, and the stage now
+routes globally in full after its repair instead (runs/sixth_pass.rst); the
+check for nets without a wire stays.
 
 Cause: one wall of SRAMs across the die
 ----------------------------------------
