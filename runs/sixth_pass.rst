@@ -69,3 +69,44 @@ congested cells by both counts; its detailed route of the changed nets took abou
 25 minutes to 0 violations, and its first antenna round inserted 216 diodes;
 it was in its antenna rounds when this record was written; its figures, the final
 database and the sign-off run are not in it.
+
+Clock after detailed route
+--------------------------
+
+``make check_clock`` on the detailed-route database (``5_route.odb``, the
+check's own extraction) fails on one figure::
+
+    clk_core slow registers  9230  insertion min 1.469 mean 1.703 max 2.122 ns  skew 0.652 ns
+    FAIL  clk_core at slow: registers from 1.469 to 2.122 ns, more than 0.300 ns from the mean 1.703
+    clk_core slow sram lead over the register mean: average 0.299 ns, from 0.087 to 0.540 ns
+
+(fifth pass, final database: 1.477 to 2.444 ns around 1.782 ns, SRAM lead
+-0.106 to 0.359 ns). A scratch listing of every leaf net with its sinks'
+arrivals at slow, read from the same extraction, found 2 of 1,709 leaves with
+a register more than 0.30 ns after the mean, both under one clock-gate copy
+(``clock_gate_copy_80``); the next latest leaf's registers arrive at
+1.914 ns, 0.211 ns after the mean. The slow clock path to one of its registers
+(``report_checks -format full_clock_expanded``)::
+
+    0.069    0.001    9.760 ^ clock_gate_copy_80/CLK (sg13g2_slgcp_1)
+    0.516    0.460   10.220 ^ clock_gate_copy_80/GCLK (sg13g2_slgcp_1)     81 fF
+    0.517    0.019   10.239 ^ clkbuf_0_clock_gate_copy_net_80/A (sg13g2_buf_16)
+    0.065    0.257   10.496 ^ clkbuf_0_clock_gate_copy_net_80/X (sg13g2_buf_16)
+    0.088    0.132   10.631 ^ clkbuf_1_1__f_clock_gate_copy_net_80/X (sg13g2_buf_16)
+    0.154    0.060   10.692 ^ u_window_bank.entry_close_time[182]$_DFF_P_/CLK
+
+(columns: slew, delay, time in ns). The gate's registers lie on both sides
+of the SRAM row (one leaf spans y 597 to 952 um); the clock stage places a
+gate copy at its group's centre, which falls in the row, so the legalized gate
+stands south of it and the kit's only clock gate (``sg13g2_slgcp_1``) drives
+81 fF to the first buffer of its tree: 0.46 ns and 0.52 ns of slew. The groups
+are split by span only (400 um), not at a macro.
+
+The same listing, by the worst slew at any load of a clock net at slow
+(sign-off's clock-pin limit is 150 ps at typical): 0.532 ns on that gate's
+output net, 0.447 ns on ``clknet_2_0_0_clk_core_regs`` (a buf_16 driving 8
+buffers spread by the fan-out split), 0.435 ns on a leaf of another gate copy,
+and 0.20 to 0.35 ns on about 30 more nets, most of them upper-level nets of
+the register tree, for which the clock stage allows 800 um between buffers.
+These are the clock stage's faults that the next pass has to fix; a trial of
+them at global route follows.
