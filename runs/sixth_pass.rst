@@ -110,3 +110,64 @@ and 0.20 to 0.35 ns on about 30 more nets, most of them upper-level nets of
 the register tree, for which the clock stage allows 800 um between buffers.
 These are the clock stage's faults that the next pass has to fix; a trial of
 them at global route follows.
+
+Clock stage trials on the sixth pass's placement
+------------------------------------------------
+
+Two trials of the clock stage, each from the sixth pass's scan-stitched
+placement (``4_1_scan.odb``) through the global route stage at 4 threads, in a
+scratch build folder; the flow's own ``flow/cts.tcl`` is unchanged. Both
+halve a clock gate's register group also where its box crosses an SRAM (the
+fault above), and allow 400 um between tree buffers instead of 800. Trial A
+also lowered the smallest group that is split from 16 sinks to 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sixth pass
+     - trial A
+     - trial B
+   * - clock-gate copies
+     - 97
+     - 245
+     - 114
+   * - clock stage: setup WNS / TNS (ns), hold WNS
+     - -0.87 / -3.29, +0.03
+     - -1.21 / -24.48, +0.04
+     - -0.84 / -3.19, +0.02
+   * - clock stage, ``make check_clock`` (placement estimates): registers at
+       slow, min / mean / max (ns)
+     - 1.354 / 1.575 / 1.776
+     - 1.470 / 1.678 / 1.841
+     - 1.349 / 1.592 / 1.770
+   * - first global route: setup WNS / TNS, hold WNS
+     - -1.90 / -313.1, -0.48
+     - -1.73 / -355.75, -0.37
+     - -1.81 / -292.06, -0.49
+   * - global route stage's repair, its own view (scan enable free): worst
+       before, WNS after
+     - -3.52 (``clock_gate_copy_55/SCE``), -0.764
+     - -7.33 (``clock_gate_copy_178/SCE``), -0.535
+     - -6.40 (``clock_gate_copy_68/SCE``), -0.530
+   * - global route stage, functional, after repair
+     - -0.92 / -21.5, -0.38
+     - -1.59 / -413.9, -0.90
+     - not reached: the stage stopped (below)
+
+Trial A's 245 gate copies load the scan enable and the gate enables (its worst
+endpoint in the repair's view is a gate copy's SCE pin) and made every figure
+after the clock stage worse; it is dropped. Trial B's stage stopped after its
+antenna repair::
+
+    [INFO GRT-0012] Found 0 antenna violations.
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+Its antenna repair used all five of its iterations (324 violations, then 189,
+22, 11 and 1 left on one net), against fewer in the sixth pass's stage, and the
+global route was no longer loaded when the stage then estimated parasitics.
+That is a fault of the global route stage, which a change of the clock stage
+can bring out; it is not fixed here. Neither trial's clock was judged on routed
+wires, which is what the clock check measures. Trial B is the candidate
+for the next pass's clock stage, once the global route stage estimates its
+parasitics in a way that survives the antenna repair.
