@@ -63,12 +63,29 @@ changed ones weighed against all others), and judges a global route by the
 router's congestion warning as well as its report
 (``global_route_checked`` in ``flow/route_renew.tcl``; in a session where a
 stub in place of ``global_route`` printed the router's GRT-0115 warning it
-counted 1, and 0 without it). The third start, with
-that flow, reached the same repair, and its full global route left 0
-congested cells by both counts; its detailed route of the changed nets took about
-25 minutes to 0 violations, and its first antenna round inserted 216 diodes;
-it was in its antenna rounds when this record was written; its figures, the final
-database and the sign-off run are not in it.
+counted 1, and 0 without it). The third start, with that flow (commit b158968, 8 threads, about 3 hours),
+ran to its end:
+
+* repair on the detailed route's extraction: -0.85 ns setup (TNS -2.39 ns),
+  +0.05 ns hold; 2,664 nets made or changed;
+* full global route: 0 congested cells by both counts;
+* detailed route and antenna rounds: 0 violations after 216, 15 and 7 diodes;
+* diode split, first pass: 29 nets whose diodes were moved behind a split
+  buffer, their incremental route (0 congested cells), detailed route and
+  antenna rounds (26 and 1 diodes) to 0 violations; second pass: 2 nets,
+  2 diodes, 0 violations;
+* ``every signal net with two or more pins has a wire`` (the wire check that
+  failed the fifth pass's database with 783 nets);
+* on its own extraction of the written database (functional view, as sign-off
+  times it): setup -2.28 ns (TNS -17.88 ns), hold 0.00 ns; 19 pins over the
+  slew limit (worst 3.73 ns against 2.51 ns, ``_56814_/A2``), 21 over 300 fF
+  (worst 340 fF) and 3 clock buffers over the fanout limit (11 loads against
+  8, the leaf buffers of clock-gate copies 49, 67 and 73).
+
+The fill stage reads the same figures. The repair's own estimate (-0.85 ns)
+did not survive the route of its changed nets: -2.28 ns after it.
+
+Stage figures against sign-off follow in the sign-off section below.
 
 Clock after detailed route
 --------------------------
