@@ -1,5 +1,6 @@
-# every sram input is driven, through buffers and inverters only, by a tie cell or by a flip-flop whose
-# reset pin is tied high, so that an asynchronous core reset cannot move an sram input inside its hold time
+# every sram input is driven, through buffers, inverters and delay cells only, by a tie cell or by a flip-flop
+# whose reset pin is tied high, so that an asynchronous core reset cannot move an sram input inside its hold
+# time. Delay cells (sg13g2_dlygate4sd*) are the hold repair's buffers: one input, no other logic
 set db [ord::get_db]
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -22,7 +23,7 @@ proc source_of {iterm} {
   while {$driver ne "NULL"} {
     set master [[$driver getInst] getMaster]
     set name [$master getName]
-    if {![regexp {^sg13g2_(buf|inv)_} $name]} {
+    if {![regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} $name]} {
       return $driver
     }
     set input [[$driver getInst] findITerm A]

@@ -100,6 +100,13 @@ says = "is off the site grid"
 needs = ["build/ttes/3_place.odb"]
 
 [[fault]]
+name = "sram_input_from_reset_flop"
+build = "openroad -no_init -no_splash -exit tests/faults/sram_input_reset.tcl"
+command = "make check_sram CHECK_DB=build/ttes/3_place.odb"
+says = "whose reset is not tied high"
+needs = ["build/ttes/3_place.odb"]
+
+[[fault]]
 name = "reset_lost_on_reg_ack"
 patch = "tests/faults/xcheck_no_reset.patch"
 command = "make xcheck"
