@@ -159,10 +159,9 @@ time and need no relation to either clock; each is released through a
 synchronizer inside the block.
 
 The models give these insertion delays from the clock port to the register
-clock pins, and these pin loads (base revision, fifth routed pass, views from
-``make handoff``; ``make handoff_figures`` prints them). That pass has 783 nets
-without a wire (runs/fifth_pass.rst), none of them a clock net, so its timing
-models and SPEF leave those nets' wire out:
+clock pins, and these pin loads (base revision, sixth routed pass, views from
+``make handoff``; ``make handoff_figures`` prints them). Every net of that pass
+has a wire and extracts whole (runs/sixth_pass.rst):
 
 .. list-table::
    :header-rows: 1
@@ -172,23 +171,24 @@ models and SPEF leave those nets' wire out:
      - ``clk_reg`` insertion, min to max (ns)
      - ``clk_core`` / ``clk_reg`` pin load (fF)
    * - slow, 1.08 V 125 C
-     - 1.20 to 2.29
-     - 0.26 to 0.30
-     - 93.4 / 71.6
+     - 0.97 to 1.98
+     - 0.26 to 0.29
+     - 85.6 / 78.3
    * - typical, 1.20 V 25 C
-     - 0.80 to 1.68
+     - 0.62 to 1.32
      - 0.17 to 0.20
-     - 86.5 / 70.1
+     - 79.5 / 76.1
    * - fast, 1.32 V -40 C
-     - 0.53 to 1.22
+     - 0.41 to 0.90
      - 0.12 to 0.15
-     - 73.5 / 66.1
+     - 68.0 / 70.8
 
-The spread of ``clk_core`` comes from leaves that are routed round an SRAM
-(runs/fifth_pass.rst). Input pin loads at the slow corner are 2.5 to 85.3 fF
-on the channel receive ports, up to 25.4 fF on the host input stream (the
-unread ``host_in_tuser[15:11]`` load nothing), 3.8 to 25.0 fF on the register
-port, 2.9 to 99.1 fF on the scan ports and 10.8 to 37.5 fF on the resets.
+The spread of ``clk_core`` comes mostly from one clock-gate copy whose
+registers lie on both sides of the SRAM row (runs/sixth_pass.rst). Input pin
+loads at the slow corner are 2.4 to 71.0 fF on the channel receive ports, up to
+30.2 fF on the host input stream (the unread ``host_in_tuser[15:11]`` load
+nothing), 4.1 to 48.8 fF on the register port, 3.0 to 84.4 fF on the scan ports
+and 5.5 to 10.9 fF on the resets.
 
 Scan
 ----

@@ -238,7 +238,7 @@ placement.rst.
      - 1.315 + 1.133
      - 783 nets made by the route repair left without a wire (opens in LVS,
        routing and extraction); no open clock net, clock fanout met
-   * - sixth pass (sixth_pass.rst), route repair running when recorded
+   * - sixth pass (sixth_pass.rst), detailed route
      - 65c0d26
      - detailed route (flow's extraction)
      - -2.81
@@ -249,3 +249,37 @@ placement.rst.
      -
      - widened channels through the SRAM row; -7.03 ns at the same stage in
        the fifth pass
+   * - sixth pass, route repair (flow of b158968)
+     - 65c0d26
+     - route repair (its own extraction)
+     - -2.28
+     - -17.88
+     - 0.00
+     - 0
+     - router check clean
+     -
+     - full global route after the repair; every net wired; -0.85 ns on the
+       repair's estimate
+   * - sixth pass, sign-off of the final database (sixth_pass.rst, signoff.csv)
+     - 65c0d26
+     - GDS, ``signoff run signoff/ttes.toml``: FAIL on three stale pending
+       rows, OPEN on slack, clocks, electrical
+     - -2.149
+     - -15.65
+     - +0.048 (fast)
+     - 0
+     - clean (kit's deck)
+     - 1.305 + 1.133
+     - LVS, routing and extraction clean; 19 slew, 20 + 3 capacitance pins;
+       clock-pin slew 328.59 ps at typical; own clock check 1.476 to 2.131 ns
+   * - clock stage trials A and B on the sixth pass's placement (sixth_pass.rst)
+     - 65c0d26
+     - global route
+     - -1.59 (A); B stopped (EST-0005)
+     - -413.9 (A)
+     - -0.90 (A)
+     - 0
+     - not run
+     -
+     - gate groups split at SRAMs, 400 um buffer spacing; A dropped, B the
+       candidate

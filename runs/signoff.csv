@@ -2,17 +2,17 @@ name,figure,value
 ttes,bench_rx_mbps,3678.2
 ttes,bench_tx_latency_max,5
 ttes,bench_tx_latency_min,5
-ttes,cell_area_um2,1.31519e+06
+ttes,cell_area_um2,1.30454e+06
 ttes,core_area_um2,4.90104e+06
 ttes,die_area_um2,4.99905e+06
-ttes,excepted_endpoints,5686
+ttes,excepted_endpoints,5688
 ttes,exceptions,16
-ttes,hold_slack_ns,-0.203411
+ttes,hold_slack_ns,0.048261
 ttes,max_delays_ns,48.7
 ttes,period_ns,8.7
-ttes,power_mw,88.7588
-ttes,setup_slack_ns,-4.946
+ttes,power_mw,88.731
+ttes,setup_slack_ns,-2.14899
 ttes,synth_cells,57404
-ttes,timed_endpoints,44168
+ttes,timed_endpoints,44173
 ttes,tx_latency_spread,0
-ttes,wire_length_um,6.02464e+06
+ttes,wire_length_um,5.74618e+06

@@ -40,6 +40,13 @@ slow, hold at every corner).
      - -2.81 / -116.47, -0.21; 0 router violations after two antenna rounds
        (103 and 3 diodes)
      - -7.03 / -486.7, -0.53
+   * - route repair (its own extraction of the written database)
+     - -2.28 / -17.88, 0.00
+     - not comparable: the fifth pass's stage left 783 nets without a wire
+   * - sign-off (``signoff run signoff/ttes.toml``)
+     - -2.149 / -15.65 (12 endpoints); hold +0.079 slow, +0.071 typical,
+       +0.048 fast
+     - -4.946 / -42.24; hold -0.203 fast
 
 Route repair
 ------------
@@ -85,7 +92,7 @@ ran to its end:
 The fill stage reads the same figures. The repair's own estimate (-0.85 ns)
 did not survive the route of its changed nets: -2.28 ns after it.
 
-Stage figures against sign-off follow in the sign-off section below.
+Stage figures against sign-off are in the table above and the sign-off section below.
 
 Clock after detailed route
 --------------------------
@@ -188,3 +195,109 @@ can bring out; it is not fixed here. Neither trial's clock was judged on routed
 wires, which is what the clock check measures. Trial B is the candidate
 for the next pass's clock stage, once the global route stage estimates its
 parasitics in a way that survives the antenna repair.
+
+Sign-off
+--------
+
+``signoff run signoff/ttes.toml --record -j 6`` on the final database
+(flow of b158968, RTL of 65c0d26; runs/signoff.csv). Verdict SIGNOFF FAIL,
+for two reasons of different kinds:
+
+* failed: routing, lvs and parasitics, each only because its pending row
+  (fifth pass, 783 nets without a wire) no longer fails ("nothing fails under
+  the pending row ... remove the row"). The rows are removed; a run of those
+  three groups alone (``--only routing,lvs,parasitics``) follows in the
+  record below.
+* open: slack, clocks and electrical, as listed in ``signoff/pending``.
+
+Passed: lock, design, size, structure, placement, crossings, antenna, equiv,
+grid, corners, bench, constrained, exceptions, sdc, power, ir (0.256% VSS,
+0.274% VDD, at the 595 and 599 assumed feed points; 88.73 mW), gatesim (16 of
+16), rtl, mutants, DRC (kit's deck, 5,337 s), goals, faults (4 of 4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sixth pass
+     - fifth pass
+   * - setup at slow
+     - -2.149 ns, 12 of 19,258 endpoints, -15.65 ns in all
+     - -4.946 ns, 87 endpoints, -42.24 ns
+   * - hold (slow / typical / fast)
+     - +0.079 / +0.071 / +0.048 ns
+     - met / -0.131 / -0.203 ns
+   * - slew, capacitance at slow
+     - 19 and 20 pins (worst 3.726 ns, 338.5 fF); 3 SRAM outputs over 64 fF at
+       typical
+     - 48 and 35 pins (worst 9.93 ns, 665.7 fF)
+   * - clock-pin slew at typical
+     - 328.59 ps on 64 of 9,323 pins
+     - 642.55 ps on 116 pins
+   * - nets without a wire (LVS, routing, parasitics)
+     - 0
+     - 783
+   * - port-register skew (clk_core, slow)
+     - 0.169 ns (0.5 allowed)
+     - within 0.5 ns
+   * - wire
+     - 5,746,180 um
+     - 6,024,640 um
+
+The project's own checks on the final database: ``make scan_shift`` passes
+(SCAN SHIFT PASS, eight chains); ``make check_floorplan`` passes;
+``make check_sram`` first stopped at 362 SRAM inputs fed through the hold
+repair's delay cells (``sg13g2_dlygate4sd3_1``), which it did not pass through;
+with the check corrected to pass through delay cells it passes, and it fails on
+a placement copy where one SRAM input is fed straight from a flip-flop with a
+reset (a fault entry in ``signoff/ttes.toml`` now holds it to that);
+``make check_clock`` fails::
+
+    clk_core slow registers  9230  insertion min 1.476 mean 1.705 max 2.131 ns  skew 0.655 ns
+    FAIL  clk_core at slow: registers from 1.476 to 2.131 ns, more than 0.300 ns from the mean 1.705
+    clk_core fast registers  9230  insertion min 0.631 mean 0.764 max 0.924 ns  skew 0.293 ns
+    clk_reg  slow registers    93  insertion min 0.429 mean 0.435 max 0.445 ns  skew 0.016 ns
+    clk_core slow u_rx_staging_c.u_sram/A_CLK          insertion 1.618 ns  lead 0.087 ns
+    clk_core slow u_tx_buffer_0.u_sram/A_CLK           insertion 1.163 ns  lead 0.542 ns
+    clk_core slow sram lead over the register mean: average 0.300 ns, from 0.087 to 0.541 ns
+    clk_core fast sram lead over the register mean: average 0.162 ns, from 0.084 to 0.305 ns
+    clock skew check: 1 failures
+
+(one SRAM line of each end shown; the late registers are those of
+``clock_gate_copy_80``, as on the detailed-route database above).
+
+Worst setup path at slow, data part (sign-off's ``setup.rpt``; columns
+fanout, capacitance in fF, slew, delay, time in ns)::
+
+     7  248.1141    1.2843    1.2051    2.9494 v g_rx[0].u_rx_port.time_base[19]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+     5  108.0453    0.4363    0.6005    3.5499 ^ _50818_/Y (sg13g2_inv_4)
+     3  136.8700    0.2323    0.4902    4.0401 ^ diode_split_0/X (sg13g2_buf_4)
+     2  210.6851    0.3454    0.4738    4.5140 ^ diode_split_30/X (sg13g2_buf_4)
+     4  149.1541    0.4804    0.6030    5.1170 ^ place31029/X (sg13g2_buf_2)
+     2    9.7917    0.2039    0.3662    5.4832 v _61865_/Y (sg13g2_a22oi_1)
+     1    4.4897    0.1219    0.1235    5.6067 ^ _61888_/Y (sg13g2_o21ai_1)
+     1    3.5890    0.0827    0.1283    5.7350 v _61889_/Y (sg13g2_a21oi_1)
+     1    3.6204    0.1119    0.1475    5.8825 ^ _61890_/Y (sg13g2_o21ai_1)
+     1    8.9079    0.1259    0.1660    6.0485 v _61891_/Y (sg13g2_a21oi_1)
+     1   18.1008    0.0376    0.1653    6.2139 v place27721/X (sg13g2_buf_8)
+     1   28.5174    0.1104    0.2712    6.4850 v _61892_/X (sg13g2_a21o_2)
+     1    6.5700    0.1615    0.1117    6.5968 ^ _61893_/Y (sg13g2_o21ai_1)
+     1   13.5473    0.2235    0.2813    6.8781 v _61897_/Y (sg13g2_nand3_1)
+     1   11.4122    0.0850    0.1202    6.9982 ^ _61918_/Y (sg13g2_nand2_2)
+     1  148.5909    2.6415    2.1171    9.1154 v _61922_/Y (sg13g2_nand4_1)
+     1   66.6241    0.9734    1.3958   10.5112 ^ _61969_/Y (sg13g2_nand4_1)
+     2  137.5184    0.1598    0.4512   10.9624 ^ wire35499/X (sg13g2_buf_8)
+     1   10.8520    0.3884    0.2768   11.2392 v _61985_/Y (sg13g2_nand3_1)
+                                       12.0444   data arrival time   (slack -2.1490)
+
+Two single-drive gates (``sg13g2_nand4_1``, the kit's only size) drive
+149 fF and 67 fF, 3.5 ns of the path; the time-base register's own output
+carries 248 fF. The worst slew and capacitance pins are of the same kind: a
+scratch listing of their nets on the final database (``report_net`` at slow)
+found one driver and one load each, on opposite sides of the SRAM row at the
+same x (``_56812_`` at y 888 um to ``_56814_`` at y 635 um, 290 fF of wire;
+``_70161_`` at y 563 to ``_70165_`` at y 880, 160 fF; ``_69429_`` at y 903
+to ``_69430_`` at y 517, 170 fF). The placer sees such pins as about 250 um
+apart; the router, with Metal2 and Metal4 blocked over the SRAM, takes the net
+round it through a channel. The route repair's estimate for the nets it makes
+is the straight distance, which is why its -0.85 ns came out as -2.28 ns.
