@@ -90,3 +90,47 @@ them to 0 violations without the stop; it was in its last antenna rounds when
 this record was written, so it has no final database, GDS or sign-off run
 here.
 
+
+Run on the sixth pass
+---------------------
+
+The fifth run, on a copy of the sixth pass's final database
+(``make eco_gds ECO_THREADS=6 ECO_BASE=build/base6/6_final.odb``, the copy
+being the same file as ``build/ttes/6_final.odb``, the start of the frozen
+checks), about 1 h 55 min. From its log::
+
+    eco diodes renamed to close gaps in their names: 62
+    eco base nets without a wire, made again for the router: 0
+    eco cells added: 66
+    eco cells moved: 0
+    eco longest new output: 662.3 um
+    218 nets changed, 2558 macro nets unrouted
+    global route: 0 congested cells
+    router violations: 0
+    every signal net with two or more pins has a wire
+
+Its antenna rounds inserted 5 and 1 diodes; one net
+(``g_rx[0].u_rx_port.descriptor_valid``) was split behind a buffer that took 4
+of its 8 sinks, and its reroute and antenna round (2 diodes) ended at 0
+violations. On its own extraction (functional view):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (sixth pass, route repair's extraction)
+     - ECO
+   * - setup WNS / TNS at slow (ns)
+     - -2.28 / -17.88
+     - -2.47 / -18.38
+   * - hold WNS (ns)
+     - 0.00
+     - +0.01
+   * - worst slack on the edited staging write-pointer registers (ns)
+     -
+     - +0.20 setup, +0.13 hold
+
+The worst paths are the base's (the nets across the SRAM row,
+runs/sixth_pass.rst); the 0.19 ns more on the worst one comes from the reroute
+of the base's SRAM nets (``unroute_changed`` routes every macro net again) and
+of the nets beside the edit. The sign-off run of the revision follows below.
