@@ -206,8 +206,10 @@ for two reasons of different kinds:
 * failed: routing, lvs and parasitics, each only because its pending row
   (fifth pass, 783 nets without a wire) no longer fails ("nothing fails under
   the pending row ... remove the row"). The rows are removed; a run of those
-  three groups alone (``--only routing,lvs,parasitics``) follows in the
-  record below.
+  three groups alone with the rows gone (``signoff run signoff/ttes.toml
+  --only routing,lvs,parasitics`` on the same database) passed all three:
+  routing 6 of 6, LVS 12 of 12, parasitics 3 of 3 (SIGNOFF PARTIAL, as
+  ``--only`` gives).
 * open: slack, clocks and electrical, as listed in ``signoff/pending``.
 
 Passed: lock, design, size, structure, placement, crossings, antenna, equiv,
