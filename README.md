@@ -33,7 +33,7 @@ clock-gate copy whose registers straddle the same row and from upper tree nets
 with 800 um between buffers; a clock stage that splits such groups was tried at
 global route and is not in the flow.
 
-The late-frame drop ECO runs on the sixth pass's database (runs/eco.rst). The
+The late-frame drop ECO is routed on the sixth pass's database (runs/eco.rst). The
 misses are listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -64,7 +64,7 @@ names another run. "CI" is `.ci/run`. Records of the runs are in
 | slew, capacitance, fanout | Liberty limits, 300 fF, 8 | 19 pins over slew and 20 over 300 fF at slow, 3 SRAM outputs over 64 fF at typical; fanout met | sixth pass | open |
 | LVS, routing check and extraction | clean | clean: every net wired and extracted | sixth pass | met |
 | antennas, router check | clean | pass | sixth pass | met |
-| late-frame drop ECO | at most 300 cells added or moved, frozen macros, pins and tree | 67 added, 0 moved on the fifth pass's database; its detailed route reaches 0 violations, and its run through the antenna rounds and diode splits was not finished when this was written (runs/eco.rst) | ECO run | open |
+| late-frame drop ECO | at most 300 cells added or moved, frozen macros, pins and tree | 66 added, 0 moved on the sixth pass's database; routed with 0 router violations and every net wired; -2.47 ns setup on its own extraction (runs/eco.rst) | ECO run | open: sign-off run below |
 
 ## What is closed and what is open
 
