@@ -183,6 +183,10 @@ has a wire and extracts whole (runs/sixth_pass.rst):
      - 0.12 to 0.15
      - 68.0 / 70.8
 
+The late-frame drop revision's views (``build/handoff/eco/``, from its run on
+the sixth pass) give the same figures to within 1 ps, since the ECO keeps the
+base's clock tree and ports.
+
 The spread of ``clk_core`` comes mostly from one clock-gate copy whose
 registers lie on both sides of the SRAM row (runs/sixth_pass.rst). Input pin
 loads at the slow corner are 2.4 to 71.0 fF on the channel receive ports, up to
