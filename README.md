@@ -64,7 +64,7 @@ names another run. "CI" is `.ci/run`. Records of the runs are in
 | slew, capacitance, fanout | Liberty limits, 300 fF, 8 | 19 pins over slew and 20 over 300 fF at slow, 3 SRAM outputs over 64 fF at typical; fanout met | sixth pass | open |
 | LVS, routing check and extraction | clean | clean: every net wired and extracted | sixth pass | met |
 | antennas, router check | clean | pass | sixth pass | met |
-| late-frame drop ECO | at most 300 cells added or moved, frozen macros, pins and tree | 66 added, 0 moved on the sixth pass's database; routed with 0 router violations and every net wired; -2.47 ns setup on its own extraction (runs/eco.rst) | ECO run | open: sign-off run below |
+| late-frame drop ECO | at most 300 cells added or moved, frozen macros, pins and tree; the base's targets | 66 added, 0 moved on the sixth pass's database, every net wired; frozen checks and the macro-place check pass; setup -2.3625 ns at slow (the base's paths), 480.7 fF on channel A's window-closed register output (the edit's unbuffered 662 um net), clock-pin slew 328.16 ps (runs/eco.rst) | ECO sign-off run `signoff/ttes_eco.toml` | open |
 
 ## What is closed and what is open
 
@@ -145,7 +145,10 @@ Open (each in `signoff/pending` with its figure):
 * The global route stage: its own incremental reroute counts congestion from a
   report that mode never writes (pending global-route-count), and it can stop
   after a long antenna repair (EST-0005, seen on clock trial B only).
-* The ECO revision's sign-off run and hand-off views (runs/eco.rst).
+* The ECO revision (runs/eco.rst): the base's setup, slew and clock-pin slew
+  misses, and 480.7 fF on the output of channel A's window-closed register,
+  whose new loads the edit reaches over 662 um through fanout buffers only
+  (pending ttes_eco:electrical).
 * The review's row S4 (windows loaded late when many change at once) is open.
   Schedules must keep the interface document's load rule: no more than
   `RX_WINDOWS` windows open at once, the window `RX_WINDOWS` + 2 places earlier
