@@ -134,3 +134,53 @@ The worst paths are the base's (the nets across the SRAM row,
 runs/sixth_pass.rst); the 0.19 ns more on the worst one comes from the reroute
 of the base's SRAM nets (``unroute_changed`` routes every macro net again) and
 of the nets beside the edit. The sign-off run of the revision follows below.
+
+Sign-off of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ttes_eco.toml --record -j 6`` on that database
+(runs/signoff.csv, rows ``ttes_eco``): SIGNOFF FAIL, with slack, clocks and
+electrical failed. Their pending rows (``ttes_eco:*``) were written while the
+run went on, after those groups had reported; a run of the three groups alone
+with the rows in place follows in the README's table. Everything else passed:
+frozen (ports, pins, pin order, outline and clock tree unchanged), goals
+(``eco_cells`` 69 of at most 300, as sign-off counts added and moved cells;
+bench throughput and latency), faults (the moved-SRAM fault is caught), design,
+size, structure, placement, crossings, antenna, grid, coverage, bench, equiv,
+parasitics, corners, constrained, exceptions, sdc, power, macros, routing,
+gatesim (16 of 16), IR (fed at the assumed points; 88.75 mW), LVS, rtl,
+mutants and DRC (kit's deck, 4,921 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, sixth pass
+     - ECO revision
+   * - setup at slow
+     - -2.149 ns, 12 endpoints, -15.65 ns
+     - -2.3625 ns, 13 endpoints, -15.99 ns (command_addr[0] to command_rdata[5])
+   * - hold (slow / typical / fast)
+     - +0.079 / +0.071 / +0.048 ns
+     - +0.082 / +0.073 / +0.051 ns
+   * - slew and capacitance pins at slow
+     - 19 and 20
+     - 27 and 22; worst capacitance 480.7 fF on
+       ``g_rx[0].u_rx_port.late_term$_DFF_PN0_/Q``
+   * - clock-pin slew at typical
+     - 328.59 ps, 64 pins
+     - 328.16 ps, 64 pins
+   * - wire
+     - 5,746,180 um
+     - 5,764,200 um
+
+The 480.7 fF net is the edit's own fault: channel A's window-closed register
+reaches its new loads through buffers placed for the fanout limit only, and the
+longest new output runs 662.3 um, so the net needs a repeater near its far
+loads. The other misses are the base's (ttes:slack, ttes:electrical,
+ttes:clocks). The project's own checks on the revision: ``make
+check_eco_macros`` passes (8 macros keep their base places and orientations),
+``make scan_shift`` passes (SCAN SHIFT PASS), ``make check_clock`` fails as on
+the base (registers 1.476 to 2.130 ns around 1.705 ns at slow), and the
+hand-off views build, with the abstract's pin check passing (463 pins on 3
+edges in the order of the table).

@@ -283,3 +283,15 @@ placement.rst.
      -
      - gate groups split at SRAMs, 400 um buffer spacing; A dropped, B the
        candidate
+   * - late-frame drop ECO on the sixth pass (eco.rst, signoff.csv)
+     - 65c0d26 + ``eco/late_drop_rtl.patch``
+     - GDS, ``signoff run signoff/ttes_eco.toml``: FAIL on slack, clocks,
+       electrical
+     - -2.3625
+     - -15.99
+     - +0.051 (fast)
+     - 0
+     - clean (kit's deck)
+     - 1.306 + 1.133
+     - frozen checks pass; 69 cells added or moved by sign-off's count; 480.7 fF
+       on the edit's unbuffered late-term net of channel A
