@@ -36,6 +36,20 @@ global route and is not in the flow.
 The late-frame drop ECO is routed on the sixth pass's database (runs/eco.rst). The
 misses are listed below and in `signoff/pending`.
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Both revisions are routed to GDS,
+judged whole by the sign-off command, and handed off with every view of
+`make handoff`; **neither is signed off**. The base (sixth routed pass) misses
+setup by 2.149 ns, the slew, capacitance and clock-pin slew limits and the
+project's own clock bound; the late-frame drop revision adds to those one
+capacitance miss of its own edit (480.7 fF) and ends at -2.3625 ns. Why, and
+what each miss comes from, is in `signoff/pending`, runs/sixth_pass.rst and
+runs/eco.rst. The figures below were built by the flow, ECO and constraint
+files of commit b158968, which the tagged commit keeps unchanged (it adds
+records, the SRAM-input check's pass through delay cells and a fault entry);
+`signoff run` was the command's version 1.6d.
+
 ## Targets and results
 
 Figures come from the RTL of commit 65c0d26 (the frozen RTL with two changes
@@ -64,7 +78,7 @@ names another run. "CI" is `.ci/run`. Records of the runs are in
 | slew, capacitance, fanout | Liberty limits, 300 fF, 8 | 19 pins over slew and 20 over 300 fF at slow, 3 SRAM outputs over 64 fF at typical; fanout met | sixth pass | open |
 | LVS, routing check and extraction | clean | clean: every net wired and extracted | sixth pass | met |
 | antennas, router check | clean | pass | sixth pass | met |
-| late-frame drop ECO | at most 300 cells added or moved, frozen macros, pins and tree; the base's targets | 66 added, 0 moved on the sixth pass's database, every net wired; frozen checks and the macro-place check pass; setup -2.3625 ns at slow (the base's paths), 480.7 fF on channel A's window-closed register output (the edit's unbuffered 662 um net), clock-pin slew 328.16 ps (runs/eco.rst) | ECO sign-off run `signoff/ttes_eco.toml` | open |
+| late-frame drop ECO | at most 300 cells added or moved, frozen ports, pins, outline and tree; the base's targets | 69 cells added or moved (sign-off's count), frozen checks, macro places, DRC, LVS, gatesim and IR pass; setup -2.3625 ns at slow (the base's paths), hold +0.051 ns; 27 slew and 22 capacitance pins, the worst 480.7 fF on channel A's window-closed register output (the edit's unbuffered 662 um net); clock-pin slew 328.16 ps | ECO on the sixth pass, `signoff run signoff/ttes_eco.toml` (runs/eco.rst) | open |
 
 ## What is closed and what is open
 
