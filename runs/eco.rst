@@ -142,7 +142,8 @@ Sign-off of the revision
 (runs/signoff.csv, rows ``ttes_eco``): SIGNOFF FAIL, with slack, clocks and
 electrical failed. Their pending rows (``ttes_eco:*``) were written while the
 run went on, after those groups had reported; a run of the three groups alone
-with the rows in place follows in the README's table. Everything else passed:
+with the rows in place (``--only slack,clocks,electrical``, same database)
+read each as OPEN under its row (SIGNOFF PARTIAL, as ``--only`` gives). Everything else passed:
 frozen (ports, pins, pin order, outline and clock tree unchanged), goals
 (``eco_cells`` 69 of at most 300, as sign-off counts added and moved cells;
 bench throughput and latency), faults (the moved-SRAM fault is caught), design,
