@@ -303,3 +303,36 @@ to ``_69430_`` at y 517, 170 fF). The placer sees such pins as about 250 um
 apart; the router, with Metal2 and Metal4 blocked over the SRAM, takes the net
 round it through a channel. The route repair's estimate for the nets it makes
 is the straight distance, which is why its -0.85 ns came out as -2.28 ns.
+
+Closure round trial on the routed database
+------------------------------------------
+
+A scratch script (not in the flow) on a copy of the route repair's database
+(``5_3_repair.odb``, its extraction read at each corner, 3 threads): a
+``sg13g2_buf_8`` inserted beside the driver of every signal net whose worst
+slew at slow is at least 0.8 ns and whose driver's slack is under 0.3 ns (or
+whose slew passes the limit), so that the long wire round the SRAM is driven
+strongly while its topology stays; then ``repair_timing -setup`` with buffering,
+cloning and buffer removal left out (sizing and pin swaps only), legalization,
+and the route repair's routing of the changed nets (incremental global route,
+detailed route, antenna rounds, diode splits, wire check). On the repair's
+estimates (new nets by placement, all others extracted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS / TNS (ns), hold WNS
+   * - start (route repair's extraction)
+     - -2.28 / -17.87, +0.01
+   * - 111 buffers beside their drivers
+     - -2.06 / -2.16, -0.02
+   * - sizing (26 cells)
+     - -1.69 / -1.69, -0.02
+
+The legalization changed 1,008 nets, routed with the 2,566 SRAM nets (0
+congested cells); the detailed route and its antenna rounds (36, 10 diodes)
+reached 0 violations, and the diode split's reroute was in its antenna rounds
+at this stop, after about 3 h 50 min. It has no routed figure, so it decides
+nothing yet; it is the next candidate for a scripted closure stage on the
+routed database, judged on its extraction.
