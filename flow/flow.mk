@@ -38,7 +38,7 @@ FLOW_GEOMETRY := flow/geometry.tcl
 FLOW_ROUTE := flow/route_common.tcl
 FLOORPLAN_SETTINGS := $(DIE_WIDTH) $(DIE_HEIGHT) $(NOTCH_WIDTH_PCT) $(NOTCH_HEIGHT_PCT) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) $(RX_REGION_HEIGHT) $(EAST_CHANNEL)
 
-.PHONY: synth floorplan global_place place scan_stitch cts global_route detail_route route_repair finish gds check_clock check_floorplan power_sources check_power_sources place_image congestion_image clock_image final_image flow_clean FORCE
+.PHONY: synth floorplan global_place place scan_stitch cts global_route detail_route route_repair close finish gds check_clock check_floorplan power_sources check_power_sources place_image congestion_image clock_image final_image flow_clean FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -49,6 +49,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 global_route: $(FLOW_BUILD)/5_1_grt.odb
 detail_route: $(FLOW_BUILD)/5_route.odb
 route_repair: $(FLOW_BUILD)/5_3_repair.odb
+close: $(FLOW_BUILD)/5_4_close.odb
 finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -149,7 +150,18 @@ $(FLOW_STAMPS)/route_repair.sha: $(FLOW_BUILD)/5_route.odb flow/route_repair.tcl
 $(FLOW_BUILD)/5_3_repair.odb: $(FLOW_STAMPS)/route_repair.sha
 	$(call openroad_stage,flow/route_repair.tcl,5_3_route_repair)
 
-$(FLOW_STAMPS)/finish.sha: $(FLOW_BUILD)/5_3_repair.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FILE) FORCE
+# the route repair writes its extraction after its database
+$(foreach corner,slow typ fast,$(FLOW_BUILD)/5_3_repair_$(corner).spef): $(FLOW_BUILD)/5_3_repair.odb
+	@test -f $@ || { echo "$@ is missing: the route repair writes it"; exit 1; }
+
+# the closure round on the routed database, timed on the route repair's extraction
+$(FLOW_STAMPS)/close.sha: $(FLOW_BUILD)/5_3_repair.odb $(foreach corner,slow typ fast,$(FLOW_BUILD)/5_3_repair_$(corner).spef) flow/close.tcl $(FLOW_COMMON) $(FLOW_ROUTE) flow/diode_split.tcl flow/route_renew.tcl $(SDC_FILE) FORCE
+	$(call stage_inputs,$(DONT_USE_CELLS))
+
+$(FLOW_BUILD)/5_4_close.odb: $(FLOW_STAMPS)/close.sha
+	$(call openroad_stage,flow/close.tcl,5_4_close)
+
+$(FLOW_STAMPS)/finish.sha: $(FLOW_BUILD)/5_4_close.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FILE) FORCE
 	$(call stage_inputs,)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_STAMPS)/finish.sha

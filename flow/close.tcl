@@ -1,0 +1,218 @@
+# Closure round on the routed database, timed on the route repair's extraction at each corner.
+#
+# The sixth pass's sign-off setup misses (runs/sixth_pass.rst) fall in two classes, read from its worst paths:
+# - weak cells driving long nets that join cells on either side of the SRAM row and are routed round an SRAM
+#   (sg13g2_nand4_1 into 149 fF, 2.1 ns; sg13g2_a221oi_1 into 164 fF, 2.2 ns), which the route repair sized
+#   on straight estimates of nets that the router then took round a macro;
+# - chains of single-fanout sg13g2_buf_1 that the setup repair strung on one path (31 and 32 in a row on
+#   channel C's CRC path, about 7 ns), a known fault of its rebuffering.
+# This round mends each at its cause, on the wires as routed: the chains go, and each slow net on a failing
+# or nearly failing path gets a strong buffer beside its driver, so that the routed wire, detour and all,
+# hangs on a sg13g2_buf_8; SRAM outputs over their capacitance limit get a buffer beside the pin. Sizing
+# and hold repair follow, every unchanged cell stays where it is, and only the changed nets are routed again.
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/route_common.tcl
+source [file dirname [info script]]/diode_split.tcl
+source [file dirname [info script]]/route_renew.tcl
+read_db $out/5_3_repair.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# what this round reads and changes: a net's driver at least this slow at its pins (ns, slow corner), and
+# the driver's slack under this (ns); a net whose pins are within reach of the slew limit (2.507 ns) gets the
+# buffer whatever its slack. SRAM outputs over this load at typical (fF, against the view's 64 fF limit)
+set slow_slew 0.8
+set slow_slack 0.3
+set near_limit_slew 2.2
+set sram_out_cap 56.0
+set chain_length 4
+
+estimate_parasitics -placement
+foreach corner {slow typ fast} {
+  read_spef -corner $corner $out/5_3_repair_$corner.spef
+}
+report_functional
+report_check_types -max_slew -max_capacitance -violators
+
+set before [net_shapes]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+start_reroute
+
+proc signal_net {net} {
+  expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"}
+}
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+# odb's names carry their escapes already, so that they serve as the timer's path names
+proc sta_pin {iterm} {
+  sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# 1. chains of the setup repair's single-fanout buffers (rebuffer<n>), each feeding the next
+set candidates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^rebuffer[0-9]+$} [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    dict set candidates [$inst getName] 1
+  }
+}
+set next {}
+set previous {}
+dict for {name _} $candidates {
+  set out_net [[output_iterm [$block findInst $name]] getNet]
+  if {![signal_net $out_net] || [llength [$out_net getBTerms]]} continue
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [[$iterm getInst] getName] }
+  }
+  if {[llength $loads] == 1 && [dict exists $candidates [lindex $loads 0]]} {
+    dict set next $name [lindex $loads 0]
+    dict set previous [lindex $loads 0] $name
+  }
+}
+set chained {}
+dict for {name _} $candidates {
+  if {[dict exists $previous $name]} continue
+  set chain [list $name]
+  while {[dict exists $next [lindex $chain end]]} {
+    lappend chain [dict get $next [lindex $chain end]]
+  }
+  if {[llength $chain] >= $chain_length} {
+    puts "chain of [llength $chain] from [lindex $chain 0] to [lindex $chain end]"
+    lappend chained {*}$chain
+  }
+}
+# remove_buffers with no argument strips every buffer, the clock tree's too: never call it empty
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  foreach name $chained {
+    if {[$block findInst $name] ne "NULL"} {
+      error "chained buffer $name was not removed"
+    }
+  }
+}
+puts "[llength $chained] chained buffers removed"
+
+# 2. a sg13g2_buf_8 beside the driver of each slow net on a failing or nearly failing path; the worst pin
+# slew of the net and the driver's slack are read on the extraction
+set slow_nets {}
+foreach net [$block getNets] {
+  if {![signal_net $net]} continue
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^sg13g2_buf_(8|16)$} [$master getName]]} continue
+  set driver_pin [sta_pin $driver]
+  set worst [get_property $driver_pin slew_max]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    }
+  }
+  if {$worst < $slow_slew} continue
+  set slack [get_property $driver_pin slack_max]
+  if {$slack > $slow_slack && $worst < $near_limit_slew} continue
+  set box [$driver getBBox]
+  lappend slow_nets [list [$net getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $worst $slack [$master getName]]
+}
+set count 0
+foreach entry $slow_nets {
+  lassign $entry name x y worst slack master
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -location [list $x $y] \
+    -buffer_name close_buffer_$count -net_name close_net_$count
+  puts [format "close_buffer_%d on %s (driver %s), slew %.3f ns, slack %.3f ns" $count $name $master $worst $slack]
+  incr count
+}
+puts "$count buffers beside the drivers of slow nets"
+
+# 3. SRAM outputs over their load limit at typical get a buffer beside the pin
+set typ [sta::find_scene typ]
+set sram_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || ![signal_net [$iterm getNet]]} continue
+    set net [$iterm getNet]
+    set load [expr {[[sta::find_net [$net getName]] capacitance $typ max] * 1e15}]
+    if {$load <= $sram_out_cap} continue
+    set box [$iterm getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / $dbu - 4.0}]] \
+      -buffer_name close_sram_buffer_$sram_count -net_name close_sram_net_$sram_count
+    puts [format "close_sram_buffer_%d on %s/%s, %.1f fF at typical" $sram_count [$inst getName] [[$iterm getMTerm] getName] $load]
+    incr sram_count
+  }
+}
+puts "$sram_count buffers beside SRAM outputs"
+
+# new and changed nets take placement estimates, every other net keeps its extraction
+estimate_parasitics -placement
+foreach corner {slow typ fast} {
+  read_spef -corner $corner $out/5_3_repair_$corner.spef
+}
+report_functional
+
+# sizing only: buffers placed on straight estimates were what the route repair got wrong
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.15 -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_utilization 75
+repair_timing -hold -hold_margin 0.05 -max_utilization 75
+report_functional
+
+# only new and resized cells move: every cell that kept its master is locked around the legalisation
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] \
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_connect
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# the antenna repair needs its diodes' names without gaps; renamed only here, since the route repair's
+# extraction, read twice above, names them as they were
+puts "diodes renamed to close gaps in their names: [close_diode_names]"
+unroute_changed $before
+if {[global_route_checked $out/reports/5_4_congestion.rpt -end_incremental]} {
+  write_db $out/5_4_close_congested.odb
+  error "global route of the changed nets left congestion; see $out/reports/5_4_congestion.rpt"
+}
+route_detailed $out/reports/5_4_close_drc.rpt $out/reports/5_4_close_antenna.rpt $out/5_4_close_violations.odb 3
+split_and_reroute $out/reports/5_4_close $out/5_4_close_violations.odb 3
+if {[catch check_routed message]} {
+  write_db $out/5_4_close_unrouted.odb
+  error $message
+}
+write_db $out/5_4_close.odb
+
+extract_corners 5_4_close
+report_functional
+report_check_types -max_slew -max_capacitance -max_fanout -violators
