@@ -30,6 +30,7 @@ puts "eco base nets without a wire, made again for the router: [renew_nets $base
 
 source [file dirname [info script]]/late_drop_edit.tcl
 
+# a new cell that the edit names as its driving register's buffer goes beside that register;
 # a new cell that loads a register goes beside it, so that the old next-state path gains a gate but no wire;
 # any other starts among the drivers of its inputs and the loads of its output. A second pass moves the cells
 # that were placed before their neighbours, such as buffers ahead of their loads
@@ -39,6 +40,11 @@ proc center {inst} {
 }
 
 proc place_beside {inst} {
+  if {[dict exists $::beside_driver [$inst getName]]} {
+    $inst setLocation {*}[[dict get $::beside_driver [$inst getName]] getLocation]
+    $inst setPlacementStatus PLACED
+    return
+  }
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
     foreach load [[$iterm getNet] getITerms] {

@@ -1,6 +1,8 @@
 set block [ord::get_db_block]
 set edit_cells {}
 set new_loads {}
+# new cells that stand beside the register that drives them, by name
+set beside_driver {}
 
 # registers by the synthesized netlist's names, without the mapping suffix
 set registers {}
@@ -75,13 +77,20 @@ proc load_register {name net} {
 # receive ports: no staging write while the frame is known late, and the write pointer back at its start
 foreach channel {0 1 2} letter {a b c} {
   set port "g_rx\[$channel\].u_rx_port"
-  set late [output_of $port.late_term]
+  # late_term's register drove the revision's loads from its own Q at 480.7 fF against the 300 fF limit
+  # (channel A, ECO on the sixth pass, runs/eco.rst): they hang on one sg13g2_buf_8 beside the register, so
+  # that Q drives its old loads and that buffer alone. Channel A's staging write register stands 1.1 mm from
+  # late_term's, across the SRAM row, so its gate is reached through a second sg13g2_buf_8, which the
+  # placement puts midway
+  set late [gate late_drop_${letter}_late_drive sg13g2_buf_8 A [output_of $port.late_term]]
+  dict set ::beside_driver late_drop_${letter}_late_drive [register $port.late_term]
+  set late_far [gate late_drop_${letter}_late_far sg13g2_buf_8 A $late]
 
   set old [next_state $port.staging_write_en]
-  load_register $port.staging_write_en [gate late_drop_${letter}_staging_write sg13g2_nor2b_1 A $late B_N $old]
+  load_register $port.staging_write_en [gate late_drop_${letter}_staging_write sg13g2_nor2b_1 A $late_far B_N $old]
 
   # frame_start[8:0] carries the name of the finish entry's start field, bit 9 that of frame_base; the ten
-  # selects hang on two buffers, since late_term may drive no more than eight pins
+  # selects hang on two buffers, since a net may drive no more than eight pins
   set select_low [gate late_drop_${letter}_select_low sg13g2_buf_2 A $late]
   set select_high [gate late_drop_${letter}_select_high sg13g2_buf_2 A $late]
   for {set bit 0} {$bit < 10} {incr bit} {

@@ -8,7 +8,8 @@
 #   channel C's CRC path, about 7 ns), a known fault of its rebuffering.
 # This round mends each at its cause, on the wires as routed: the chains go, and each slow net on a failing
 # or nearly failing path gets a strong buffer beside its driver, so that the routed wire, detour and all,
-# hangs on a sg13g2_buf_8; SRAM outputs over their capacitance limit get a buffer beside the pin. Sizing
+# hangs on a sg13g2_buf_8, and so does each net near the load limit; SRAM outputs near theirs get a buffer
+# beside the pin. Sizing
 # and hold repair follow, every unchanged cell stays where it is, and only the changed nets are routed again.
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/route_common.tcl
@@ -25,11 +26,13 @@ set dbu [$block getDbUnitsPerMicron]
 
 # what this round reads and changes: a net's driver at least this slow at its pins (ns, slow corner), and
 # the driver's slack under this (ns); a net whose pins are within reach of the slew limit (2.507 ns) gets the
-# buffer whatever its slack. SRAM outputs over this load at typical (fF, against the view's 64 fF limit)
+# buffer whatever its slack. SRAM outputs over this load (fF, against the view's 64 fF limit), and other
+# nets over this one (fF, against 300 fF), at slow
 set slow_slew 0.8
 set slow_slack 0.3
 set near_limit_slew 2.2
 set sram_out_cap 56.0
+set over_cap 270.0
 set chain_length 4
 
 estimate_parasitics -placement
@@ -44,7 +47,6 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-start_reroute
 
 proc signal_net {net} {
   expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"}
@@ -110,8 +112,10 @@ if {[llength $chained]} {
 }
 puts "[llength $chained] chained buffers removed"
 
-# 2. a sg13g2_buf_8 beside the driver of each slow net on a failing or nearly failing path; the worst pin
-# slew of the net and the driver's slack are read on the extraction
+# 2. a sg13g2_buf_8 beside the driver of each slow net on a failing or nearly failing path, and of each net
+# within 10% of the 300 fF load limit at slow; the worst pin slew of the net, its load and the driver's
+# slack are read on the extraction
+set slow [sta::find_scene slow]
 set slow_nets {}
 foreach net [$block getNets] {
   if {![signal_net $net]} continue
@@ -122,7 +126,14 @@ foreach net [$block getNets] {
   if {$driver eq "NULL"} continue
   set inst [$driver getInst]
   set master [$inst getMaster]
-  if {[$master isBlock] || [regexp {^sg13g2_buf_(8|16)$} [$master getName]]} continue
+  if {[$master isBlock]} continue
+  set load [expr {[[sta::find_net [$net getName]] capacitance $slow max] * 1e15}]
+  if {[regexp {^sg13g2_buf_(8|16)$} [$master getName]]} {
+    if {$load > $over_cap} {
+      puts [format "%s: %.1f fF on a %s, left to the repair" [$net getName] $load [$master getName]]
+    }
+    continue
+  }
   set driver_pin [sta_pin $driver]
   set worst [get_property $driver_pin slew_max]
   foreach iterm [$net getITerms] {
@@ -130,38 +141,36 @@ foreach net [$block getNets] {
       set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
     }
   }
-  if {$worst < $slow_slew} continue
   set slack [get_property $driver_pin slack_max]
-  if {$slack > $slow_slack && $worst < $near_limit_slew} continue
+  if {$load <= $over_cap && ($worst < $slow_slew || ($slack > $slow_slack && $worst < $near_limit_slew))} continue
   set box [$driver getBBox]
   lappend slow_nets [list [$net getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $worst $slack [$master getName]]
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $worst $slack [$master getName] $load]
 }
 set count 0
 foreach entry $slow_nets {
-  lassign $entry name x y worst slack master
+  lassign $entry name x y worst slack master load
   insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -location [list $x $y] \
     -buffer_name close_buffer_$count -net_name close_net_$count
-  puts [format "close_buffer_%d on %s (driver %s), slew %.3f ns, slack %.3f ns" $count $name $master $worst $slack]
+  puts [format "close_buffer_%d on %s (driver %s), slew %.3f ns, load %.1f fF, slack %.3f ns" $count $name $master $worst $load $slack]
   incr count
 }
 puts "$count buffers beside the drivers of slow nets"
 
-# 3. SRAM outputs over their load limit at typical get a buffer beside the pin
-set typ [sta::find_scene typ]
+# 3. SRAM outputs near their 64 fF load limit at slow, the larger load, get a buffer beside the pin
 set sram_count 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || ![signal_net [$iterm getNet]]} continue
     set net [$iterm getNet]
-    set load [expr {[[sta::find_net [$net getName]] capacitance $typ max] * 1e15}]
+    set load [expr {[[sta::find_net [$net getName]] capacitance $slow max] * 1e15}]
     if {$load <= $sram_out_cap} continue
     set box [$iterm getBBox]
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
       -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / $dbu - 4.0}]] \
       -buffer_name close_sram_buffer_$sram_count -net_name close_sram_net_$sram_count
-    puts [format "close_sram_buffer_%d on %s/%s, %.1f fF at typical" $sram_count [$inst getName] [[$iterm getMTerm] getName] $load]
+    puts [format "close_sram_buffer_%d on %s/%s, %.1f fF at slow" $sram_count [$inst getName] [[$iterm getMTerm] getName] $load]
     incr sram_count
   }
 }
@@ -200,6 +209,9 @@ check_placement -verbose
 # the antenna repair needs its diodes' names without gaps; renamed only here, since the route repair's
 # extraction, read twice above, names them as they were
 puts "diodes renamed to close gaps in their names: [close_diode_names]"
+# the router's incremental mode starts after the edits: started before them, it stopped the buffer removal
+# (GRT-0703, no wire at a pin position); unroute_changed marks every changed net for it
+start_reroute
 unroute_changed $before
 if {[global_route_checked $out/reports/5_4_congestion.rpt -end_incremental]} {
   write_db $out/5_4_close_congested.odb
