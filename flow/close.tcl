@@ -6,11 +6,12 @@
 #   on straight estimates of nets that the router then took round a macro;
 # - chains of single-fanout sg13g2_buf_1 that the setup repair strung on one path (31 and 32 in a row on
 #   channel C's CRC path, about 7 ns), a known fault of its rebuffering.
-# This round mends each at its cause, on the wires as routed: the chains go, and each slow net on a failing
-# or nearly failing path gets a strong buffer beside its driver, so that the routed wire, detour and all,
-# hangs on a sg13g2_buf_8, and so does each net near the load limit; SRAM outputs near theirs get a buffer
-# beside the pin. Sizing
-# and hold repair follow, every unchanged cell stays where it is, and only the changed nets are routed again.
+# The clock-pin slew misses are on leaves whose registers stand on both sides of the SRAM row.
+# This round mends each at its cause, on the wires as routed: those leaves are split at the macro, the
+# chains go, and each slow net on a failing or nearly failing path gets a strong buffer beside its driver, so
+# that the routed wire, detour and all, hangs on a sg13g2_buf_8, as does each net near the load limit; SRAM
+# outputs near theirs get a buffer beside the pin. Sizing and hold repair follow, every unchanged cell stays
+# where it is, and only the changed nets are routed again.
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/route_common.tcl
 source [file dirname [info script]]/diode_split.tcl
@@ -27,12 +28,14 @@ set dbu [$block getDbUnitsPerMicron]
 # what this round reads and changes: a net's driver at least this slow at its pins (ns, slow corner), and
 # the driver's slack under this (ns); a net whose pins are within reach of the slew limit (2.507 ns) gets the
 # buffer whatever its slack. SRAM outputs over this load (fF, against the view's 64 fF limit), and other
-# nets over this one (fF, against 300 fF), at slow
+# nets over this one (fF, against 300 fF), at slow; clock leaves over this load at typical (fF), where
+# a sg13g2_buf_16 reached about 150 ps at the registers in the sixth pass
 set slow_slew 0.8
 set slow_slack 0.3
 set near_limit_slew 2.2
 set sram_out_cap 56.0
 set over_cap 270.0
+set clock_leaf_cap 170.0
 set chain_length 4
 
 estimate_parasitics -placement
@@ -116,6 +119,7 @@ puts "[llength $chained] chained buffers removed"
 # within 10% of the 300 fF load limit at slow; the worst pin slew of the net, its load and the driver's
 # slack are read on the extraction
 set slow [sta::find_scene slow]
+set typ [sta::find_scene typ]
 set slow_nets {}
 foreach net [$block getNets] {
   if {![signal_net $net]} continue
@@ -175,6 +179,97 @@ foreach inst [$block getInsts] {
   }
 }
 puts "$sram_count buffers beside SRAM outputs"
+
+# 4. clock leaves (nets of a buffer with registers or SRAMs among their loads) that load their sg13g2_buf_16
+# past what holds the clock-pin slew: the sixth pass's misses
+# (up to 328.59 ps at typical against 150) are all on leaf nets of 199 to 323 fF whose registers mostly stand
+# above and below the SRAM row and are routed round a macro. Registers on the far side of a macro from the
+# leaf buffer, or else the farther half from it, get a copy of the buffer of their own, placed among them and
+# driven from the same net. Done with odb after the repairs' own edits, since the resizer refuses to work
+# on nets made so before the estimates are taken again (EST-0104)
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+proc center_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set boxes [macro_boxes]
+set splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  set sinks {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        incr registers
+      }
+      lappend sinks $iterm
+    }
+  }
+  if {!$registers || $driver eq "NULL" || [llength $sinks] < 2} continue
+  set buffer [$driver getInst]
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+  lassign [center_of $buffer] driver_x driver_y
+  set load [expr {[[sta::find_net [$net getName]] capacitance $typ max] * 1e15}]
+  set far {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set above {}
+    set below {}
+    foreach iterm $sinks {
+      lassign [center_of [$iterm getInst]] x y
+      if {$x < $x0 || $x > $x1} continue
+      if {$y >= $y1} { lappend above $iterm } elseif {$y <= $y0} { lappend below $iterm }
+    }
+    if {![llength $above] || ![llength $below]} continue
+    set far [expr {$driver_y >= ($y0 + $y1) / 2 ? $below : $above}]
+    break
+  }
+  if {![llength $far] && $load > $clock_leaf_cap} {
+    set by_distance {}
+    foreach iterm $sinks {
+      lassign [center_of [$iterm getInst]] x y
+      lappend by_distance [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+    }
+    set by_distance [lsort -real -decreasing -index 0 $by_distance]
+    set far [lmap entry [lrange $by_distance 0 [expr {[llength $sinks] / 2 - 1}]] {lindex $entry 1}]
+  }
+  if {[llength $far]} {
+    set copy [odb::dbInst_create $block [$buffer getMaster] clock_split_$splits]
+    set copy_net [odb::dbNet_create $block clock_split_net_$splits]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm X] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $copy_net
+      lassign [center_of [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    puts [format "clock_split_%d: %d of %d sinks of %s (%.1f fF at typical) from %s" $splits [llength $far] \
+      [llength $sinks] [$net getName] $load [$buffer getName]]
+    incr splits
+  }
+}
+puts "$splits clock leaves split"
 
 # new and changed nets take placement estimates, every other net keeps its extraction
 estimate_parasitics -placement
