@@ -201,75 +201,79 @@ proc center_of {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set boxes [macro_boxes]
-set splits 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver NULL
-  set sinks {}
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      set master [[$iterm getInst] getMaster]
-      if {[$master isSequential] || [$master isBlock]} {
-        incr registers
+if {$::env(CLOSE_CLOCK_SPLITS)} {
+  set boxes [macro_boxes]
+  set splits 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set sinks {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] || [$master isBlock]} {
+          incr registers
+        }
+        lappend sinks $iterm
       }
-      lappend sinks $iterm
+    }
+    if {!$registers || $driver eq "NULL" || [llength $sinks] < 2} continue
+    set buffer [$driver getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+    lassign [center_of $buffer] driver_x driver_y
+    set load [expr {[[sta::find_net [$net getName]] capacitance $typ max] * 1e15}]
+    set far {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set above {}
+      set below {}
+      foreach iterm $sinks {
+        lassign [center_of [$iterm getInst]] x y
+        if {$x < $x0 || $x > $x1} continue
+        if {$y >= $y1} { lappend above $iterm } elseif {$y <= $y0} { lappend below $iterm }
+      }
+      if {![llength $above] || ![llength $below]} continue
+      set far [expr {$driver_y >= ($y0 + $y1) / 2 ? $below : $above}]
+      break
+    }
+    if {![llength $far] && $load > $clock_leaf_cap} {
+      set by_distance {}
+      foreach iterm $sinks {
+        lassign [center_of [$iterm getInst]] x y
+        lappend by_distance [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+      }
+      set by_distance [lsort -real -decreasing -index 0 $by_distance]
+      set far [lmap entry [lrange $by_distance 0 [expr {[llength $sinks] / 2 - 1}]] {lindex $entry 1}]
+    }
+    if {[llength $far]} {
+      set copy [odb::dbInst_create $block [$buffer getMaster] clock_split_$splits]
+      set copy_net [odb::dbNet_create $block clock_split_net_$splits]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+      [$copy findITerm X] connect $copy_net
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $copy_net
+        lassign [center_of [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+      $copy setPlacementStatus PLACED
+      puts [format "clock_split_%d: %d of %d sinks of %s (%.1f fF at typical) from %s" $splits [llength $far] \
+        [llength $sinks] [$net getName] $load [$buffer getName]]
+      incr splits
     }
   }
-  if {!$registers || $driver eq "NULL" || [llength $sinks] < 2} continue
-  set buffer [$driver getInst]
-  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
-  lassign [center_of $buffer] driver_x driver_y
-  set load [expr {[[sta::find_net [$net getName]] capacitance $typ max] * 1e15}]
-  set far {}
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    set above {}
-    set below {}
-    foreach iterm $sinks {
-      lassign [center_of [$iterm getInst]] x y
-      if {$x < $x0 || $x > $x1} continue
-      if {$y >= $y1} { lappend above $iterm } elseif {$y <= $y0} { lappend below $iterm }
-    }
-    if {![llength $above] || ![llength $below]} continue
-    set far [expr {$driver_y >= ($y0 + $y1) / 2 ? $below : $above}]
-    break
-  }
-  if {![llength $far] && $load > $clock_leaf_cap} {
-    set by_distance {}
-    foreach iterm $sinks {
-      lassign [center_of [$iterm getInst]] x y
-      lappend by_distance [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
-    }
-    set by_distance [lsort -real -decreasing -index 0 $by_distance]
-    set far [lmap entry [lrange $by_distance 0 [expr {[llength $sinks] / 2 - 1}]] {lindex $entry 1}]
-  }
-  if {[llength $far]} {
-    set copy [odb::dbInst_create $block [$buffer getMaster] clock_split_$splits]
-    set copy_net [odb::dbNet_create $block clock_split_net_$splits]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
-    [$copy findITerm X] connect $copy_net
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $copy_net
-      lassign [center_of [$iterm getInst]] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $copy setPlacementStatus PLACED
-    puts [format "clock_split_%d: %d of %d sinks of %s (%.1f fF at typical) from %s" $splits [llength $far] \
-      [llength $sinks] [$net getName] $load [$buffer getName]]
-    incr splits
-  }
+  puts "$splits clock leaves split"
+} else {
+  puts "clock leaves left as they are (CLOSE_CLOCK_SPLITS 0)"
 }
-puts "$splits clock leaves split"
 
 # new and changed nets take placement estimates, every other net keeps its extraction
 estimate_parasitics -placement
@@ -304,11 +308,16 @@ check_placement -verbose
 # the antenna repair needs its diodes' names without gaps; renamed only here, since the route repair's
 # extraction, read twice above, names them as they were
 puts "diodes renamed to close gaps in their names: [close_diode_names]"
-# the router's incremental mode starts after the edits: started before them, it stopped the buffer removal
-# (GRT-0703, no wire at a pin position); unroute_changed marks every changed net for it
-start_reroute
+# the changed nets lose their wires and every net gets new guides from a full global route, as in the route
+# repair. The router's incremental mode cannot serve here: started before the edits, it stopped the buffer
+# removal (GRT-0703, no wire at a pin position); started after them, it routed the changed nets but none of
+# the 437 that the edits had made, which the wire check then found without a wire
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
 unroute_changed $before
-if {[global_route_checked $out/reports/5_4_congestion.rpt -end_incremental]} {
+if {[global_route_checked $out/reports/5_4_congestion.rpt -congestion_iterations 30]} {
   write_db $out/5_4_close_congested.odb
   error "global route of the changed nets left congestion; see $out/reports/5_4_congestion.rpt"
 }

@@ -27,9 +27,12 @@ EAST_CHANNEL := 60
 # placement
 PLACE_DENSITY ?= 0.60
 
+# closure round: clock leaves split at macros and past their load (1) or left as they are (0)
+CLOSE_CLOCK_SPLITS ?= 1
+
 export FLOW_BUILD RTL_FILES SDC_FILE THREADS SRAM_MASTERS DONT_USE_CELLS ABC_PERIOD_PS
 export DIE_WIDTH DIE_HEIGHT NOTCH_WIDTH_PCT NOTCH_HEIGHT_PCT CORE_MARGIN MACRO_HALO MACRO_CHANNEL RX_REGION_HEIGHT EAST_CHANNEL
-export PLACE_DENSITY
+export PLACE_DENSITY CLOSE_CLOCK_SPLITS
 
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 FLOW_LOGS := $(FLOW_BUILD)/logs
@@ -156,7 +159,7 @@ $(foreach corner,slow typ fast,$(FLOW_BUILD)/5_3_repair_$(corner).spef): $(FLOW_
 
 # the closure round on the routed database, timed on the route repair's extraction
 $(FLOW_STAMPS)/close.sha: $(FLOW_BUILD)/5_3_repair.odb $(foreach corner,slow typ fast,$(FLOW_BUILD)/5_3_repair_$(corner).spef) flow/close.tcl $(FLOW_COMMON) $(FLOW_ROUTE) flow/diode_split.tcl flow/route_renew.tcl $(SDC_FILE) FORCE
-	$(call stage_inputs,$(DONT_USE_CELLS))
+	$(call stage_inputs,$(DONT_USE_CELLS) $(CLOSE_CLOCK_SPLITS))
 
 $(FLOW_BUILD)/5_4_close.odb: $(FLOW_STAMPS)/close.sha
 	$(call openroad_stage,flow/close.tcl,5_4_close)
