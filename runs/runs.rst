@@ -283,6 +283,18 @@ placement.rst.
      -
      - gate groups split at SRAMs, 400 um buffer spacing; A dropped, B the
        candidate
+   * - trial B through the corrected global route stage (branch ``pass7``,
+       sixth_pass.rst)
+     - 65c0d26
+     - global route
+     - -0.59
+     - -14.77
+     - -0.37 (left to the route repair)
+     - 0 (1 congested cell after the repair's incremental route)
+     - not run
+     -
+     - seventh pass candidate; ``make check_clock`` passes on placement
+       estimates (1.351 to 1.775 ns); not routed
    * - late-frame drop ECO on the sixth pass (eco.rst, signoff.csv)
      - 65c0d26 + ``eco/late_drop_rtl.patch``
      - GDS, ``signoff run signoff/ttes_eco.toml``: FAIL on slack, clocks,

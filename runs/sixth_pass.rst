@@ -196,6 +196,36 @@ wires, which is what the clock check measures. Trial B is the candidate
 for the next pass's clock stage, once the global route stage estimates its
 parasitics in a way that survives the antenna repair.
 
+Trial B through a corrected global route stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global route stage was then changed on branch ``pass7`` (commit 636285f,
+with trial B's clock stage): it takes its figures on the routed wires before
+the antenna repair, and counts its incremental reroute's congestion by
+``global_route_checked``, which reads the router's warning as well as its
+report (pending global-route-count). Rerun on trial B's clock stage at 6
+threads (``make global_route``, about 16 minutes)::
+
+    global route: 1 congested cells
+    incremental global route after the repair: 1 congested cells left to the detailed router
+    functional timing, scan_en and scan_mode held at 0
+    worst slack max -0.59
+    tns max -14.77
+    worst slack min -0.37
+    tns min -31.46
+
+Its antenna repair again ran all five iterations (324, 189, 22, 11, 1, 1, 1
+and 0 violations) and the stage ended with 0 antenna violations and its
+database written. After the repair, setup reads -0.59 ns against the sixth
+pass's -0.92 ns at the same stage, with the same hold figure class (-0.37
+against -0.38, left to the route repair by design). ``make check_clock`` on
+this database (placement estimates, since it is not yet routed) passes:
+registers at slow 1.351 / 1.595 / 1.775 ns, SRAMs 0.295 ns early on average
+(0.212 to 0.343). This is not yet a routed figure; detailed routing and the
+route repair of this candidate take about 8 hours at 8 threads in the sixth
+pass's timings, more than was left in this session, so it is the seventh
+pass's start and decides nothing about the routed clock yet.
+
 Sign-off
 --------
 
@@ -333,6 +363,85 @@ estimates (new nets by placement, all others extracted):
 The legalization changed 1,008 nets, routed with the 2,566 SRAM nets (0
 congested cells); the detailed route and its antenna rounds (36, 10 diodes)
 reached 0 violations, and the diode split's reroute was in its antenna rounds
-at this stop, after about 3 h 50 min. It has no routed figure, so it decides
-nothing yet; it is the next candidate for a scripted closure stage on the
-routed database, judged on its extraction.
+when that session stopped, after about 3 h 50 min. It left no routed figure.
+
+Closure round stage (``make close``)
+-----------------------------------
+
+The trial became a stage of the flow, ``flow/close.tcl`` (database
+``5_4_close.odb``, between the route repair and fill), after reading the
+sign-off's five worst setup paths whole (``setup.rpt``, slow corner). They
+fall in two classes:
+
+* weak cells driving nets routed round an SRAM: ``_61922_`` (sg13g2_nand4_1)
+  into 148.6 fF, 2.12 ns, then ``_61969_`` into 66.6 fF, 1.40 ns, on the
+  -2.149 ns path; ``_70161_`` (sg13g2_a221oi_1) into 164.4 fF, 2.18 ns, then
+  ``_70165_`` (sg13g2_nand4_1) into 148.9 fF, 3.65 ns, on the -2.130 ns path to
+  ``command_rdata[5]``;
+* chains of single-fanout ``sg13g2_buf_1`` that the setup repair strung on one
+  path: 31 and then 32 ``rebuffer`` cells in a row on channel C's CRC path
+  (``in_data[1]`` to ``crc[5]``, -1.902 ns), about 7 ns of buffers. The
+  route repair's database holds 470 ``rebuffer`` cells; counted as chains
+  (each feeding the next alone): 355 single, 6 pairs, one of 3 and eight of 4
+  to 32, the last holding 100 cells.
+
+The stage, on the route repair's database with its extraction read at each
+corner (new and changed nets on placement estimates):
+
+1. removes the chains of four or more (100 cells);
+2. puts a ``sg13g2_buf_8`` beside the driver of each signal net whose worst
+   pin slew at slow is at least 0.8 ns with the driver's slack under 0.3 ns, or
+   whose slew is over 2.2 ns, or whose load at slow is over 270 fF (399
+   buffers); 38 nets over 270 fF already driven by a ``sg13g2_buf_8`` or
+   ``_16`` are left to the repair and listed in the log;
+3. puts a ``sg13g2_buf_4`` beside each SRAM output whose load at slow is over
+   56 fF (13 buffers, the worst ``u_window_table`` ``A_DOUT[13]`` at 78.1 fF);
+4. with ``CLOSE_CLOCK_SPLITS`` = 1, gives the registers of a clock leaf that
+   stand on the far side of a macro from its buffer, or the farther half of a
+   leaf loaded past 170 fF at typical, a copy of the leaf buffer of their own
+   (57 copies). The clock-pin slew misses of the sixth pass are all on such
+   leaves (199 to 323 fF at typical, read on the final database's extraction
+   with a scratch script);
+5. then ``repair_design``, ``repair_timing -setup`` with sizing and pin swaps
+   only, and ``repair_timing -hold``; every cell that kept its master is
+   locked through legalization, so that only new and resized cells move;
+6. routes the changed nets after a full global route, then detailed route,
+   antenna rounds, diode splits and the check that every net has a wire, and
+   extracts each corner.
+
+Its log, in the order of the steps (the run with the clock splits)::
+
+    worst slack max -2.28          (route repair's extraction)
+    100 chained buffers removed
+    399 buffers beside the drivers of slow nets
+    13 buffers beside SRAM outputs
+    57 clock leaves split
+    worst slack max -0.06          (after the edits, new nets estimated)
+    worst slack min -0.21
+    [INFO RSZ-0051] Resized 20 instances: 20 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 30 hold buffers.
+    worst slack max 0.15
+    worst slack min 0.05
+    1253 nets changed, 2544 macro nets unrouted
+    global route: 0 congested cells
+
+Without the clock splits the figures are the same up to the hold repair (20
+hold buffers, 1,011 nets changed).
+
+Three starts went wrong first, each fixed in the stage:
+
+* started with the global router's incremental mode before the edits, the
+  buffer removal stopped (``[ERROR GRT-0703] No segment was found in the
+  routing that connects to the pin position``);
+* started after the edits, the incremental mode routed the nets whose pins
+  changed but none of the 437 that the edits made; the detailed route and its
+  antenna rounds reported 0 violations and the stage's wire check then stopped
+  it (``437 nets have no wire: close_net_9936402 ...``). The stage now routes
+  globally in full after the edits, as the route repair does;
+* the clock-leaf copies made with odb before the buffer removal stopped it
+  (``[ERROR EST-0104] inconsistent parasitics state``); they are now made after
+  the repairs' own edits. A start with the copies and the incremental global
+  route did not converge in detailed routing (15,139 violations at its 0th
+  optimization iteration, 732 at the 11th, 706 at the 12th and 1,086 at the
+  13th, when it was stopped); with the full global route it reached 0 at its
+  4th.
