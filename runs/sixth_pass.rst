@@ -445,3 +445,55 @@ Three starts went wrong first, each fixed in the stage:
   optimization iteration, 732 at the 11th, 706 at the 12th and 1,086 at the
   13th, when it was stopped); with the full global route it reached 0 at its
   4th.
+
+Routed result without the clock step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make close THREADS=7 CLOSE_CLOCK_SPLITS=0`` (flow of 09c6845, about 2 h 45 min:
+edits and repairs 20 minutes, full global route, detailed route to 0
+violations, three antenna rounds, two rounds of diode splits), then ``make
+gds`` (fill and GDS of that flow). The stage's own extraction::
+
+    every signal net with two or more pins has a wire
+    functional timing, scan_en and scan_mode held at 0
+    worst slack max -0.30
+    tns max -0.99
+    worst slack min 0.01
+
+Sign-off's timing groups on it (``signoff run signoff/ttes.toml --only
+parasitics,slack,clocks,electrical -j 7 --out build/signoff/close_a``)::
+
+    PASS  parasitics   3 of 3 items passed, 137 s
+    OPEN  slack        38 of 39 items passed, 138 s
+            fail setup/func/slow_1p08V_125C: -0.15958 ns (at least 0), g_rx[0].u_rx_port.time_base[6]$_DFF_PN0_/Q to u_window_bank.publish_pending[2]$_DFF_PN0_/D; 3 of 19258 endpoints miss, by 0.2303 ns in all
+    OPEN  electrical   17 of 19 items passed, 134 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place29386/X 315.6 fF (at most 300)
+    OPEN  clocks       14 of 16 items passed, 292 s
+            fail slew/func/typ_1p20V_25C: 340.29 ps (at most 150), g_rx[2].u_rx_port.pcf_membership[28]$_DFFE_PP_/CLK; 72 of 9323 pins over
+    figures: period_ns=8.7 setup_slack_ns=-0.15958 hold_slack_ns=0.044085
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, slow unless named)
+     - sixth pass
+     - closure round, no clock step
+   * - setup WNS / TNS (ns), failing endpoints
+     - -2.149 / -15.65, 12
+     - -0.160 / -0.230, 3
+   * - hold WNS, every corner (ns)
+     - +0.048
+     - +0.044
+   * - slew misses / capacitance misses
+     - 19 / 20 + 3 SRAM outputs at typical
+     - 0 / 1 (315.6 fF)
+   * - clock-pin slew at typical
+     - 328.59 ps, 64 pins
+     - 340.29 ps, 72 pins
+
+The remaining worst path runs from ``time_base[6]`` of channel A through the
+route repair's fan-out buffers and two diode-split buffers
+(``diode_split_42``, a ``sg13g2_buf_4`` into 166.5 fF, 0.60 ns) and 17 gates of
+the window bank's compare to ``publish_pending[2]``. LVS, DRC, antennas, IR,
+gatesim and the rest of the whole sign-off run were not run on this layout.
+

@@ -13,28 +13,37 @@ staging.
 
 ![routed layout](runs/final.png)
 
-The design is **not signed off**, and neither revision is. The table below
-holds the sixth routed pass (RTL of 65c0d26, flow of b158968), judged whole by
-`signoff run signoff/ttes.toml` (runs/signoff.csv, runs/sixth_pass.rst). Its
-verdict was SIGNOFF FAIL only because three pending rows of the fifth pass
-(783 nets without a wire, in routing, LVS and extraction) no longer failed and
-had to be removed; what stays open is setup (-2.149 ns at slow, 12 endpoints),
-19 slew and 23 capacitance pins, clock-pin slew (328.59 ps at typical) and the
-project's own clock bound. Hold is met at every corner, LVS, routing,
-extraction and the kit's DRC deck are clean. Against the fifth pass (-4.946 ns,
-hold -0.203 ns, 783 open nets) the gain comes from the route repair stage,
-which now routes globally in full after its repair and stops on any net
-without a wire, and from the widened channels through the SRAM row.
+The design is **not signed off**, and neither revision is. The base is the
+sixth routed pass (RTL of 65c0d26, flow of b158968), judged whole by
+`signoff run signoff/ttes.toml` (runs/signoff.csv, runs/sixth_pass.rst): setup
+-2.149 ns at slow on 12 endpoints, 19 slew and 23 capacitance pins and
+clock-pin slew (328.59 ps at typical) open; hold, LVS, routing, extraction,
+DRC, antennas and IR clean.
 
-The remaining worst nets join cells that the placer put on either side of the
-SRAM row: the router takes them round an SRAM, and the repairs estimate them
-as straight wires (runs/sixth_pass.rst). The clock's misses come from a
-clock-gate copy whose registers straddle the same row and from upper tree nets
-with 800 um between buffers; a clock stage that splits such groups was tried at
-global route and is not in the flow.
+A closure round on its routed database (`make close`, `flow/close.tcl`, flow of
+09c6845) then mended the two causes read from its worst paths: weak gates
+driving nets that the router takes round an SRAM now drive them through a
+`sg13g2_buf_8` beside the gate, and the setup repair's chains of up to 32
+single-fanout buffers are gone. Run without its clock-leaf step
+(`CLOSE_CLOCK_SPLITS=0`) and taken through fill and GDS, it reads at sign-off
+(`signoff run signoff/ttes.toml --only parasitics,slack,clocks,electrical`):
+setup -0.160 ns at slow on 3 endpoints (-0.230 ns in all), hold +0.044 ns,
+no slew miss, one pin at 315.6 fF against 300, and clock-pin slew 340.29 ps on
+72 pins, which that run leaves as it was. LVS, DRC, antennas, IR, gatesim and
+the rest of the whole run were not yet run on the closure round's layout. The
+round with its clock-leaf step (copies of leaf buffers whose registers stand on
+both sides of an SRAM) was still routing when these figures were taken.
 
-The late-frame drop ECO is routed on the sixth pass's database (runs/eco.rst). The
-misses are listed below and in `signoff/pending`.
+The remaining setup miss is the window bank's compare of a receive channel's
+local time with the window table, across the SRAM row (runs/sixth_pass.rst).
+The clock's misses come from clock-gate leaves whose registers straddle the
+same row and from upper tree nets with 800 um between buffers; a clock stage
+that splits such groups is judged at global route on branch `pass7` and is
+not in the flow.
+
+The late-frame drop ECO is routed on the sixth pass's database before the
+closure round (runs/eco.rst). The misses are listed below and in
+`signoff/pending`.
 
 ## Release 1.0
 
@@ -60,8 +69,8 @@ names another run. "CI" is `.ci/run`. Records of the runs are in
 
 | target | required | measured | run | state |
 | --- | --- | --- | --- | --- |
-| core clock, setup at slow 1.08 V 125 C | 8.70 ns, 0.26 ns uncertainty, 5% OCV | -2.149 ns (12 of 19,258 endpoints, -15.65 ns) | sixth pass | open |
-| hold, every corner | 0.05 ns uncertainty | +0.079 ns slow, +0.071 ns typical, +0.048 ns fast, both modes | sixth pass | met |
+| core clock, setup at slow 1.08 V 125 C | 8.70 ns, 0.26 ns uncertainty, 5% OCV | -2.149 ns (12 of 19,258 endpoints, -15.65 ns); after the closure round -0.160 ns (3 endpoints, -0.230 ns) | sixth pass; closure round without clock splits (flow of 09c6845), sign-off `--only parasitics,slack,clocks,electrical` | open |
+| hold, every corner | 0.05 ns uncertainty | +0.079 ns slow, +0.071 ns typical, +0.048 ns fast, both modes; +0.044 ns worst after the closure round | sixth pass; closure round | met |
 | register-port clock and crossings | 40 ns, asynchronous | crossings, constraints and exceptions pass in both modes | sixth pass | met |
 | receive throughput | at least 3678 Mb/s per channel | 3678.2 Mb/s | bench `workload`, CI | met in RTL simulation |
 | transmit latency, slot to first word | at most 6 cycles, spread 0 | 5 cycles, spread 0 | bench `workload`, CI | met in RTL simulation |
@@ -74,8 +83,8 @@ names another run. "CI" is `.ci/run`. Records of the runs are in
 | DRC (kit's deck) | clean | clean | sixth pass | met |
 | clock insertion and skew | own bound: registers within 0.30 ns of the mean; SRAMs about 0.3 ns early | mean 1.705 ns at slow, registers 1.476 to 2.131 ns (the 13 late ones behind one clock-gate copy); SRAMs 0.087 to 0.541 ns early, 0.300 ns on average (`make check_clock` on the routed database) | sixth pass | open |
 | port-register skew | within 0.5 ns of the mean | 0.169 ns at slow | sixth pass | met |
-| clock-pin slew | 150 ps at typical | up to 328.59 ps on 64 of 9,323 pins | sixth pass | open |
-| slew, capacitance, fanout | Liberty limits, 300 fF, 8 | 19 pins over slew and 20 over 300 fF at slow, 3 SRAM outputs over 64 fF at typical; fanout met | sixth pass | open |
+| clock-pin slew | 150 ps at typical | up to 328.59 ps on 64 of 9,323 pins; 340.29 ps on 72 after the closure round without its clock step | sixth pass; closure round | open |
+| slew, capacitance, fanout | Liberty limits, 300 fF, 8 | 19 pins over slew and 20 over 300 fF at slow, 3 SRAM outputs over 64 fF at typical; after the closure round no slew miss, one pin at 315.6 fF (`place29386`, a `sg13g2_buf_1`), SRAM outputs within their limit; fanout met | sixth pass; closure round | open |
 | LVS, routing check and extraction | clean | clean: every net wired and extracted | sixth pass | met |
 | antennas, router check | clean | pass | sixth pass | met |
 | late-frame drop ECO | at most 300 cells added or moved, frozen ports, pins, outline and tree; the base's targets | 69 cells added or moved (sign-off's count), frozen checks, macro places, DRC, LVS, gatesim and IR pass; setup -2.3625 ns at slow (the base's paths), hold +0.051 ns; 27 slew and 22 capacitance pins, the worst 480.7 fF on channel A's window-closed register output (the edit's unbuffered 662 um net); clock-pin slew 328.16 ps | ECO on the sixth pass, `signoff run signoff/ttes_eco.toml` (runs/eco.rst) | open |
@@ -141,24 +150,32 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 
-* Routed setup, slew, capacitance and clock-pin slew (sixth pass: -2.149 ns
-  setup at slow on 12 endpoints, 19 slew and 20 capacitance pins at slow, 3 SRAM
-  outputs over their 64 fF limit at typical, 328.59 ps clock-pin slew at
-  typical). The worst nets join cells placed on either side of the SRAM row
-  (y = 635 to 860 um) and are routed round an SRAM; the route repair's
-  estimate of the nets it makes is the straight distance (-0.85 ns estimated,
-  -2.28 ns routed). A closure round on the routed database that buffers such
-  nets beside their drivers was being tried when this was written
-  (runs/sixth_pass.rst).
+* Routed setup, capacitance and clock-pin slew. The sixth pass read -2.149 ns
+  setup at slow on 12 endpoints, 19 slew and 20 capacitance pins at slow, 3
+  SRAM outputs over their 64 fF limit at typical and 328.59 ps clock-pin slew
+  at typical; its worst nets join cells placed on either side of the SRAM row
+  (y = 635 to 860 um), routed round an SRAM while the route repair estimated
+  them straight, and the setup repair had strung chains of up to 32
+  single-fanout buffers. The closure round (`make close`) mends both on the
+  routed database: -0.160 ns on 3 endpoints, no slew miss and one capacitance
+  miss remain without its clock step (sign-off's timing groups only; the
+  layout checks were not rerun on it). Its clock step splits the leaves
+  behind the clock-pin slew misses; that run had not finished routing when
+  this was written (runs/sixth_pass.rst).
 * The clock's own bound (registers within 0.30 ns of the mean after routing):
-  1.476 to 2.131 ns at slow, the late registers all behind one clock-gate copy
-  whose registers straddle the SRAM row. A clock stage that also splits gate
-  groups at SRAMs and allows 400 um between tree buffers was tried at global
-  route (trial B, runs/sixth_pass.rst); it is not in the flow, since the global
-  route stage stopped on it after a long antenna repair (EST-0005).
-* The global route stage: its own incremental reroute counts congestion from a
-  report that mode never writes (pending global-route-count), and it can stop
-  after a long antenna repair (EST-0005, seen on clock trial B only).
+  1.476 to 2.131 ns at slow on the sixth pass, the late registers all behind
+  one clock-gate copy whose registers straddle the SRAM row. A clock stage that
+  also splits gate groups at SRAMs and allows 400 um between tree buffers
+  (trial B) passes the clock check on placement estimates and reads -0.59 ns
+  after the global route stage's repair against the sixth pass's -0.92 ns,
+  with that stage corrected (branch `pass7`, commit 636285f); it is not routed
+  and not in the flow.
+* The global route stage on the main line: its incremental reroute counts
+  congestion from a report that mode never writes (pending
+  global-route-count), and it can stop after a long antenna repair (EST-0005,
+  seen on clock trial B). Both are corrected on branch `pass7`, to enter the
+  flow with its clock stage, since any change there reruns a pass from global
+  route.
 * The ECO revision (runs/eco.rst): the base's setup, slew and clock-pin slew
   misses, and 480.7 fF on the output of channel A's window-closed register,
   whose new loads the edit reaches over 662 um through fanout buffers only
