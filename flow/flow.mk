@@ -27,8 +27,9 @@ EAST_CHANNEL := 60
 # placement
 PLACE_DENSITY ?= 0.60
 
-# closure round: clock leaves split at macros and past their load (1) or left as they are (0)
-CLOSE_CLOCK_SPLITS ?= 1
+# closure round: clock leaves split at macros and past their load (1) or left as they are (0); the split
+# made setup and hold worse once routed (runs/sixth_pass.rst), so it is off
+CLOSE_CLOCK_SPLITS ?= 0
 
 export FLOW_BUILD RTL_FILES SDC_FILE THREADS SRAM_MASTERS DONT_USE_CELLS ABC_PERIOD_PS
 export DIE_WIDTH DIE_HEIGHT NOTCH_WIDTH_PCT NOTCH_HEIGHT_PCT CORE_MARGIN MACRO_HALO MACRO_CHANNEL RX_REGION_HEIGHT EAST_CHANNEL

@@ -497,3 +497,32 @@ route repair's fan-out buffers and two diode-split buffers
 the window bank's compare to ``publish_pending[2]``. LVS, DRC, antennas, IR,
 gatesim and the rest of the whole sign-off run were not run on this layout.
 
+The round with its clock step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same stage with ``CLOSE_CLOCK_SPLITS=1`` ran beside it from the same
+database in a scratch build folder (7 threads, about 4 hours, its diode splits
+taking two passes with three antenna rounds each). It routed every net
+without a router violation, but its own extraction came out worse than the
+round without the clock step::
+
+    every signal net with two or more pins has a wire
+    functional timing, scan_en and scan_mode held at 0
+    worst slack max -1.36
+    tns max -6.42
+    worst slack min -0.14
+    tns min -1.35
+
+with 6 slew pins up to 2.79 ns at slow, ``u_window_table`` ``A_DOUT[33]``
+over its load limit, and nine clock buffers over the fanout limit of 8 (9 to
+11 loads), the parents that gained a copy. The copies are fed from their leaf
+buffer's parent net, whose wire then crosses the SRAM row to reach them; the
+repairs timed those clock nets on placement estimates, so the registers moved
+to copies (and the 57 leaves they left) were clocked at other times once
+routed, which the hold and setup repair did not see. That step is off in the
+flow (``CLOSE_CLOCK_SPLITS ?= 0``) and was not taken to GDS or sign-off. It is
+the third attempt at the clock-pin slew (after trials A and B of the clock
+stage); a copy would need its own branch on the far side of the row, and the
+clock nets routed globally before any repair that relies on their delays,
+which is what trial B does at the clock stage.
+

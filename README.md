@@ -21,7 +21,7 @@ clock-pin slew (328.59 ps at typical) open; hold, LVS, routing, extraction,
 DRC, antennas and IR clean.
 
 A closure round on its routed database (`make close`, `flow/close.tcl`, flow of
-09c6845) then mended the two causes read from its worst paths: weak gates
+09c6845, whose clock step is off by default since a later commit) then mended the two causes read from its worst paths: weak gates
 driving nets that the router takes round an SRAM now drive them through a
 `sg13g2_buf_8` beside the gate, and the setup repair's chains of up to 32
 single-fanout buffers are gone. Run without its clock-leaf step
@@ -31,8 +31,10 @@ setup -0.160 ns at slow on 3 endpoints (-0.230 ns in all), hold +0.044 ns,
 no slew miss, one pin at 315.6 fF against 300, and clock-pin slew 340.29 ps on
 72 pins, which that run leaves as it was. LVS, DRC, antennas, IR, gatesim and
 the rest of the whole run were not yet run on the closure round's layout. The
-round with its clock-leaf step (copies of leaf buffers whose registers stand on
-both sides of an SRAM) was still routing when these figures were taken.
+same round with its clock-leaf step (copies of leaf buffers whose registers
+stand on both sides of an SRAM) routed clean but read -1.36 ns setup and -0.14
+ns hold on its own extraction, since the copies moved registers' clock arrival
+in ways the repairs had timed on estimates; that step is off in the flow.
 
 The remaining setup miss is the window bank's compare of a receive channel's
 local time with the window table, across the SRAM row (runs/sixth_pass.rst).
@@ -159,9 +161,10 @@ Open (each in `signoff/pending` with its figure):
   single-fanout buffers. The closure round (`make close`) mends both on the
   routed database: -0.160 ns on 3 endpoints, no slew miss and one capacitance
   miss remain without its clock step (sign-off's timing groups only; the
-  layout checks were not rerun on it). Its clock step splits the leaves
-  behind the clock-pin slew misses; that run had not finished routing when
-  this was written (runs/sixth_pass.rst).
+  layout checks were not rerun on it). Its clock step, which splits the
+  leaves behind the clock-pin slew misses, made setup (-1.36 ns) and hold
+  (-0.14 ns) worse once routed and is off (runs/sixth_pass.rst); the
+  clock-pin slew stays open at 340.29 ps.
 * The clock's own bound (registers within 0.30 ns of the mean after routing):
   1.476 to 2.131 ns at slow on the sixth pass, the late registers all behind
   one clock-gate copy whose registers straddle the SRAM row. A clock stage that
