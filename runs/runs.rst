@@ -295,6 +295,29 @@ placement.rst.
      -
      - seventh pass candidate; ``make check_clock`` passes on placement
        estimates (1.351 to 1.775 ns); not routed
+   * - closure round on the sixth pass, no clock step (sixth_pass.rst; flow of
+       09c6845, ``CLOSE_CLOCK_SPLITS=0``)
+     - 65c0d26
+     - GDS; sign-off's parasitics, slack, clocks and electrical groups
+     - -0.160
+     - -0.230
+     - +0.044
+     - 0
+     - not run
+     - 1.315 + 1.133
+     - no slew miss, 1 capacitance pin (315.6 fF); clock-pin slew 340.29 ps
+       on 72 pins; layout checks not rerun
+   * - closure round with its clock step (sixth_pass.rst)
+     - 65c0d26
+     - routed, the stage's own extraction
+     - -1.36
+     - -6.42
+     - -0.14
+     - 0
+     - not run
+     -
+     - 57 leaf-buffer copies moved clock arrivals that the repairs timed on
+       estimates; dropped, step off in the flow
    * - late-frame drop ECO on the sixth pass (eco.rst, signoff.csv)
      - 65c0d26 + ``eco/late_drop_rtl.patch``
      - GDS, ``signoff run signoff/ttes_eco.toml``: FAIL on slack, clocks,

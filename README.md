@@ -122,8 +122,11 @@ Closed:
 * Global route without overflow, detailed route on Metal1 to Metal5 with no
   router violation, antenna repair, a route repair stage on the extracted
   database that routes globally in full after its repair and stops on any net
-  without a wire, fill without decap cells, and the GDS with pins on the label
-  layer. Hold, LVS, routing check, extraction, DRC, antennas and IR drop pass
+  without a wire, a closure round on the routed database (`make close`:
+  buffers beside weak drivers of nets routed round an SRAM, the setup repair's
+  buffer chains removed, sizing and hold repair with unchanged cells locked,
+  the changed nets routed again), fill without decap cells, and the GDS with
+  pins on the label layer. Hold, LVS, routing check, extraction, DRC, antennas and IR drop pass
   at sign-off (sixth pass).
 * Sign-off configuration: crossings of the register handshake and both resets,
   scan as inserted, the drop analysis fed only at the assumed chip strap
