@@ -182,10 +182,15 @@ Open (each in `signoff/pending` with its figure):
   seen on clock trial B). Both are corrected on branch `pass7`, to enter the
   flow with its clock stage, since any change there reruns a pass from global
   route.
-* The ECO revision (runs/eco.rst): the base's setup, slew and clock-pin slew
-  misses, and 480.7 fF on the output of channel A's window-closed register,
-  whose new loads the edit reaches over 662 um through fanout buffers only
-  (pending ttes_eco:electrical).
+* The ECO revision (runs/eco.rst), routed with the edit of b158968 on the
+  sixth pass before the closure round: the base's setup, slew and clock-pin
+  slew misses, and 480.7 fF on the output of channel A's window-closed
+  register, whose new loads that edit reached over 662 um through fanout
+  buffers only (pending ttes_eco:electrical). The edit now hangs those loads on
+  a `sg13g2_buf_8` beside the register and reaches channel A's staging write
+  register, 1.1 mm away across the SRAM row, through a second one midway
+  (commit 25eddc5); on the sixth pass it placed 72 cells and moved none, but it
+  was not routed or judged, and the ECO was not rerun on the closure round.
 * The review's row S4 (windows loaded late when many change at once) is open.
   Schedules must keep the interface document's load rule: no more than
   `RX_WINDOWS` windows open at once, the window `RX_WINDOWS` + 2 places earlier
