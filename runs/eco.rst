@@ -185,3 +185,26 @@ check_eco_macros`` passes (8 macros keep their base places and orientations),
 the base (registers 1.476 to 2.130 ns around 1.705 ns at slow), and the
 hand-off views build, with the abstract's pin check passing (463 pins on 3
 edges in the order of the table).
+
+Edit change after the sixth pass's ECO
+--------------------------------------
+
+The sixth pass's ECO left 480.7 fF on channel A's ``late_term`` output: the
+edit hung its three new loads on the register's own Q, and on that base the
+staging write register stands 1.1 mm from ``late_term`` (``(679, 431)`` and
+``(776, 1444)`` um, across the SRAM row) while the write-pointer registers
+stand about 490 um away. The edit (``eco/late_drop_edit.tcl``, commit
+25eddc5) now gives each channel a ``sg13g2_buf_8`` beside its ``late_term``
+register, which the placement puts on the register's place, and reaches the
+staging write gate through a second ``sg13g2_buf_8``, which the placement puts
+midway. Placed on the sixth pass's final database (``make eco`` in a scratch
+build folder, stopped once routing began)::
+
+    eco cells added: 72
+    eco cells moved: 0
+    eco longest new output: 662.3 um
+    eco nets changed: 224
+
+With one buffer beside the register alone, the longest new output was 1,113.2
+um (that buffer to the staging write gate), hence the second. It was not
+routed or judged: the figures above this section are the edit of b158968.
