@@ -526,3 +526,14 @@ stage); a copy would need its own branch on the far side of the row, and the
 clock nets routed globally before any repair that relies on their delays,
 which is what trial B does at the clock stage.
 
+
+The project's own checks on the closure round's final database (no clock
+step): ``make scan_shift`` passes (SCAN SHIFT PASS), ``make check_floorplan
+check_sram`` pass (eight chains hold all 9,323 scan flops; 1,116 SRAM inputs,
+each from a register without asynchronous reset or a tie cell), and ``make
+check_clock`` fails as on the sixth pass, whose tree the round leaves as it
+was::
+
+    clk_core slow registers  9230  insertion min 1.481 mean 1.711 max 2.159 ns  skew 0.677 ns
+    FAIL  clk_core at slow: registers from 1.481 to 2.159 ns, more than 0.300 ns from the mean 1.711
+    clk_core slow sram lead over the register mean: average 0.298 ns, from 0.084 to 0.544 ns
