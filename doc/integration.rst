@@ -185,7 +185,11 @@ has a wire and extracts whole (runs/sixth_pass.rst):
 
 The late-frame drop revision's views (``build/handoff/eco/``, from its run on
 the sixth pass) give the same figures to within 1 ps, since the ECO keeps the
-base's clock tree and ports.
+base's clock tree and ports. The views of the closure round on the sixth pass
+(``make handoff_views HANDOFF_OUT=build/handoff/close``, no clock step) keep
+the tree and differ by at most 26 ps in insertion (slow ``clk_core`` 0.97 to
+2.01 ns) and 1.1 fF in pin load (86.7 / 78.3 fF at slow, 80.5 / 76.1 at
+typical, 68.8 / 70.9 at fast); its abstract passes the pin check.
 
 The spread of ``clk_core`` comes mostly from one clock-gate copy whose
 registers lie on both sides of the SRAM row (runs/sixth_pass.rst). Input pin
