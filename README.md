@@ -26,11 +26,12 @@ driving nets that the router takes round an SRAM now drive them through a
 `sg13g2_buf_8` beside the gate, and the setup repair's chains of up to 32
 single-fanout buffers are gone. Run without its clock-leaf step
 (`CLOSE_CLOCK_SPLITS=0`) and taken through fill and GDS, it reads at sign-off
-(`signoff run signoff/ttes.toml --only parasitics,slack,clocks,electrical`):
-setup -0.160 ns at slow on 3 endpoints (-0.230 ns in all), hold +0.044 ns,
-no slew miss, one pin at 315.6 fF against 300, and clock-pin slew 340.29 ps on
-72 pins, which that run leaves as it was. LVS, DRC, antennas, IR, gatesim and
-the rest of the whole run were not yet run on the closure round's layout. The
+(`signoff run signoff/ttes.toml --record`, verdict SIGNOFF OPEN: every miss is
+on the pending list): setup -0.160 ns at slow on 3 endpoints (-0.230 ns in
+all), hold +0.044 ns, no slew miss, one pin at 315.6 fF against 300, and
+clock-pin slew 340.29 ps on 72 pins, which that run leaves as it was. The 27
+other groups pass on its layout, DRC, LVS, routing, extraction, antennas, IR
+(power 88.94 mW), gatesim, equivalence and mutants among them. The
 same round with its clock-leaf step (copies of leaf buffers whose registers
 stand on both sides of an SRAM) routed clean but read -1.36 ns setup and -0.14
 ns hold on its own extraction, since the copies moved registers' clock arrival
@@ -71,7 +72,7 @@ names another run. "CI" is `.ci/run`. Records of the runs are in
 
 | target | required | measured | run | state |
 | --- | --- | --- | --- | --- |
-| core clock, setup at slow 1.08 V 125 C | 8.70 ns, 0.26 ns uncertainty, 5% OCV | -2.149 ns (12 of 19,258 endpoints, -15.65 ns); after the closure round -0.160 ns (3 endpoints, -0.230 ns) | sixth pass; closure round without clock splits (flow of 09c6845), sign-off `--only parasitics,slack,clocks,electrical` | open |
+| core clock, setup at slow 1.08 V 125 C | 8.70 ns, 0.26 ns uncertainty, 5% OCV | -2.149 ns (12 of 19,258 endpoints, -15.65 ns); after the closure round -0.160 ns (3 endpoints, -0.230 ns) | sixth pass; closure round without clock splits (flow of 09c6845), whole sign-off run (runs/signoff.csv) | open |
 | hold, every corner | 0.05 ns uncertainty | +0.079 ns slow, +0.071 ns typical, +0.048 ns fast, both modes; +0.044 ns worst after the closure round | sixth pass; closure round | met |
 | register-port clock and crossings | 40 ns, asynchronous | crossings, constraints and exceptions pass in both modes | sixth pass | met |
 | receive throughput | at least 3678 Mb/s per channel | 3678.2 Mb/s | bench `workload`, CI | met in RTL simulation |
@@ -163,8 +164,8 @@ Open (each in `signoff/pending` with its figure):
   them straight, and the setup repair had strung chains of up to 32
   single-fanout buffers. The closure round (`make close`) mends both on the
   routed database: -0.160 ns on 3 endpoints, no slew miss and one capacitance
-  miss remain without its clock step (sign-off's timing groups only; the
-  layout checks were not rerun on it). Its clock step, which splits the
+  miss remain without its clock step, and every layout check passes on it
+  (whole sign-off run, SIGNOFF OPEN). Its clock step, which splits the
   leaves behind the clock-pin slew misses, made setup (-1.36 ns) and hold
   (-0.14 ns) worse once routed and is off (runs/sixth_pass.rst); the
   clock-pin slew stays open at 340.29 ps.
