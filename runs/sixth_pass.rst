@@ -537,3 +537,14 @@ was::
     clk_core slow registers  9230  insertion min 1.481 mean 1.711 max 2.159 ns  skew 0.677 ns
     FAIL  clk_core at slow: registers from 1.481 to 2.159 ns, more than 0.300 ns from the mean 1.711
     clk_core slow sram lead over the register mean: average 0.298 ns, from 0.084 to 0.544 ns
+
+Whole sign-off run on the closure round (``signoff run signoff/ttes.toml
+--record -j 12``, about 1 h 30 min; runs/signoff.csv)::
+
+    PASS  drc          3 of 3 items passed, 4786 s
+    PASS  lvs          12 of 12 items passed, 1340 s
+    PASS  ir           2 of 2 items passed, 1120 s
+    SIGNOFF OPEN ttes (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, record
+
+The open groups read as in the timing-groups run above (setup -0.15958 ns,
+315.6 fF, 340.29 ps), each under its pending row; power 88.943 mW.
