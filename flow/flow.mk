@@ -42,7 +42,7 @@ FLOW_GEOMETRY := flow/geometry.tcl
 FLOW_ROUTE := flow/route_common.tcl
 FLOORPLAN_SETTINGS := $(DIE_WIDTH) $(DIE_HEIGHT) $(NOTCH_WIDTH_PCT) $(NOTCH_HEIGHT_PCT) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) $(RX_REGION_HEIGHT) $(EAST_CHANNEL)
 
-.PHONY: synth floorplan global_place place scan_stitch cts global_route detail_route route_repair close finish gds check_clock check_floorplan power_sources check_power_sources place_image congestion_image clock_image final_image flow_clean FORCE
+.PHONY: synth floorplan global_place place scan_stitch cts global_route detail_route route_repair close close_size finish gds check_clock check_floorplan power_sources check_power_sources place_image congestion_image clock_image final_image flow_clean FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -54,6 +54,7 @@ global_route: $(FLOW_BUILD)/5_1_grt.odb
 detail_route: $(FLOW_BUILD)/5_route.odb
 route_repair: $(FLOW_BUILD)/5_3_repair.odb
 close: $(FLOW_BUILD)/5_4_close.odb
+close_size: $(FLOW_BUILD)/5_5_size.odb
 finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -165,7 +166,18 @@ $(FLOW_STAMPS)/close.sha: $(FLOW_BUILD)/5_3_repair.odb $(foreach corner,slow typ
 $(FLOW_BUILD)/5_4_close.odb: $(FLOW_STAMPS)/close.sha
 	$(call openroad_stage,flow/close.tcl,5_4_close)
 
-$(FLOW_STAMPS)/finish.sha: $(FLOW_BUILD)/5_4_close.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FILE) FORCE
+# the closure round writes its extraction after its database
+$(foreach corner,slow typ fast,$(FLOW_BUILD)/5_4_close_$(corner).spef): $(FLOW_BUILD)/5_4_close.odb
+	@test -f $@ || { echo "$@ is missing: the closure round writes it"; exit 1; }
+
+# the sizing round on the closure round's routed database, timed on its extraction
+$(FLOW_STAMPS)/close_size.sha: $(FLOW_BUILD)/5_4_close.odb $(foreach corner,slow typ fast,$(FLOW_BUILD)/5_4_close_$(corner).spef) flow/close_size.tcl flow/route_round.tcl $(FLOW_COMMON) $(FLOW_ROUTE) flow/diode_split.tcl flow/route_renew.tcl $(SDC_FILE) FORCE
+	$(call stage_inputs,$(DONT_USE_CELLS))
+
+$(FLOW_BUILD)/5_5_size.odb: $(FLOW_STAMPS)/close_size.sha
+	$(call openroad_stage,flow/close_size.tcl,5_5_size)
+
+$(FLOW_STAMPS)/finish.sha: $(FLOW_BUILD)/5_5_size.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FILE) FORCE
 	$(call stage_inputs,)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_STAMPS)/finish.sha

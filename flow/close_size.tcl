@@ -1,0 +1,43 @@
+# Sizing round on the closure round's routed database, timed on its extraction at each corner.
+#
+# The closure round's own misses (runs/sixth_pass.rst) lie on cells that it placed after its sizing: the
+# diode splits' sg13g2_buf_4 (diode_split_42 into 166 fF, 0.60 ns at slow) on the path from a channel's time
+# base to the window bank's compare, and a sg13g2_buf_1 of the placement repair (place29386) whose routed net
+# came to 315.6 fF. This round sizes gates and swaps pins on the extracted wires, buffers a net over its load
+# limit, repairs hold, and routes only what changed.
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/route_common.tcl
+source [file dirname [info script]]/diode_split.tcl
+source [file dirname [info script]]/route_renew.tcl
+source [file dirname [info script]]/route_round.tcl
+read_db $out/5_4_close.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+read_extraction 5_4_close
+report_functional
+report_check_types -max_slew -max_capacitance -violators
+
+set before [net_shapes]
+set masters [instance_masters]
+size_and_hold
+report_functional
+set resized 0
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    puts "resized $name: [dict get $masters $name] to [[$inst getMaster] getName]"
+    incr resized
+  }
+}
+puts "$resized cells resized, $added cells added"
+
+legalize_changed $masters
+route_changed $before 5_5_size
