@@ -3,8 +3,9 @@
 # The closure round's own misses (runs/sixth_pass.rst) lie on cells that it placed after its sizing: the
 # diode splits' sg13g2_buf_4 (diode_split_42 into 166 fF, 0.60 ns at slow) on the path from a channel's time
 # base to the window bank's compare, and a sg13g2_buf_1 of the placement repair (place29386) whose routed net
-# came to 315.6 fF. This round sizes gates and swaps pins on the extracted wires, buffers a net over its load
-# limit, repairs hold, and routes only what changed.
+# came to 315.6 fF. This round sizes gates and swaps pins on the extracted wires, repairs hold, gives each
+# driver whose load on the extraction, under the pins as they then stand, comes within 10% of its limit the
+# next drive strength (an SRAM output over 56 fF a buffer), and routes only what changed.
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/route_common.tcl
 source [file dirname [info script]]/diode_split.tcl
@@ -26,6 +27,13 @@ set before [net_shapes]
 set masters [instance_masters]
 size_and_hold
 report_functional
+puts "cells changed or added for their load on the extraction: [mend_loads 5_4_close 0.9 56.0 size]"
+# a stronger driver is faster, so hold is repaired again, on estimates taken afresh so that the resizer
+# takes the swapped cells
+read_extraction 5_4_close
+repair_timing -hold -hold_margin 0.05 -max_utilization 75
+report_functional
+report_check_types -max_slew -max_capacitance -violators
 set resized 0
 set added 0
 foreach inst [$block getInsts] {

@@ -81,3 +81,91 @@ proc route_changed {before stage} {
   report_functional
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+
+# loads read on the extraction after a repair: the resizer judges a net's load on placement estimates, and the
+# sizing round of the sixth pass left three pins over their limit once routed (a sg13g2_buf_1 into 316 fF
+# of a long wire to one register, a sg13g2_buf_1 at 303 fF after its loads grew, and an SRAM output at
+# 66.3 fF against 64 fF). Read with the last extraction under the pins as they now stand, a standard cell
+# driving more than ratio of its pin's limit gets the next drive strength of its kind that takes the load
+# with that margin, and an SRAM output over sram_limit (fF, slow) gets a sg13g2_buf_4 beside the pin.
+# Returns the count of cells changed and added
+proc mend_loads {stage ratio sram_limit prefix} {
+  # each output pin's limit (pF) in the slow corner's Liberty, which the timer's commands do not give
+  set limits {}
+  set file [open $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+  set cell ""
+  set pin ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+      set pin ""
+    } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+    } elseif {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      dict set limits $cell/$pin $value
+    }
+  }
+  close $file
+  if {![dict exists $limits sg13g2_buf_1/X] || ![dict exists $limits sg13g2_buf_16/X]} {
+    error "mend_loads: no load limits read from the slow corner's Liberty"
+  }
+  read_extraction $stage
+  set slow [sta::find_scene slow]
+  set dbu [$::block getDbUnitsPerMicron]
+  set resizes {}
+  set sram_nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set load [expr {[[sta::find_net [$net getName]] capacitance $slow max] * 1e15}]
+    if {[$master isBlock]} {
+      if {$load > $sram_limit} {
+        lappend sram_nets [list [$net getName] $driver $load]
+      }
+      continue
+    }
+    set port [[$driver getMTerm] getName]
+    if {![dict exists $limits [$master getName]/$port]} continue
+    if {$load <= $ratio * [dict get $limits [$master getName]/$port] * 1e3} continue
+    if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> kind strength]} {
+      puts [format "%s: %.1f fF on %s, which has no stronger kind" [$net getName] $load [$master getName]]
+      continue
+    }
+    set chosen ""
+    foreach size {1 2 4 8 16} {
+      if {$size <= $strength} continue
+      if {[dict exists $limits $kind$size/$port] && $load <= $ratio * [dict get $limits $kind$size/$port] * 1e3} {
+        set chosen $kind$size
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      puts [format "%s: %.1f fF on %s, no stronger %s takes it" [$net getName] $load [$master getName] $kind]
+      continue
+    }
+    lappend resizes [list [$inst getName] [$master getName] $chosen $load [$net getName]]
+  }
+  # the SRAM outputs' buffers first: the resizer refuses to work once cells are swapped behind its back
+  # (EST-0104, inconsistent parasitics state)
+  set count 0
+  foreach entry $sram_nets {
+    lassign $entry name driver load
+    set box [$driver getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / $dbu - 4.0}]] \
+      -buffer_name ${prefix}_sram_buffer_$count -net_name ${prefix}_sram_net_$count
+    puts [format "%s_sram_buffer_%d on %s/%s, %.1f fF at slow" $prefix $count [[$driver getInst] getName] \
+      [[$driver getMTerm] getName] $load]
+    incr count
+  }
+  foreach entry $resizes {
+    lassign $entry name from to load net_name
+    replace_cell [get_cells $name] $to
+    puts [format "%s: %s to %s for %.1f fF on %s" $name $from $to $load $net_name]
+  }
+  return [expr {[llength $resizes] + $count}]
+}
