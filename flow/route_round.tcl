@@ -57,7 +57,35 @@ proc legalize_changed {masters} {
 proc route_changed {before stage} {
   # the antenna repair needs its diodes' names without gaps; renamed only here, after any extraction of the
   # session is read, since the extraction names them as they were
+  # The shapes taken before name the diodes as they were, so they are renamed there too: unrenamed, every net
+  # with a renamed diode read as changed and was routed again untimed, clock leaves among them (the sizing
+  # round's first start moved a register's clock arrival by 0.07 ns at fast so, and missed hold by 0.024 ns)
+  set diode_names {}
+  foreach inst [$::block getInsts] {
+    if {[string match ANTENNA_* [$inst getName]]} {
+      dict set diode_names $inst [$inst getName]
+    }
+  }
   puts "diodes renamed to close gaps in their names: [close_diode_names]"
+  set renamed {}
+  dict for {inst name} $diode_names {
+    if {[$inst getName] ne $name} {
+      dict set renamed $name [$inst getName]
+    }
+  }
+  if {[dict size $renamed]} {
+    dict for {net pins} $before {
+      set mapped {}
+      foreach pin $pins {
+        set inst_name [lindex $pin 0]
+        if {[dict exists $renamed $inst_name]} {
+          lset pin 0 [dict get $renamed $inst_name]
+        }
+        lappend mapped $pin
+      }
+      dict set before $net [lsort $mapped]
+    }
+  }
   set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
   set_global_routing_layer_adjustment Metal2 0.5
   set_global_routing_layer_adjustment Metal3 0.4
@@ -131,6 +159,12 @@ proc mend_loads {stage ratio sram_limit prefix} {
     set port [[$driver getMTerm] getName]
     if {![dict exists $limits [$master getName]/$port]} continue
     if {$load <= $ratio * [dict get $limits [$master getName]/$port] * 1e3} continue
+    # a register keeps its size: a new master changes its clock pin, whose leaf is then routed again
+    # untimed
+    if {[$master isSequential]} {
+      puts [format "%s: %.1f fF on the register %s, left as it is" [$net getName] $load [$master getName]]
+      continue
+    }
     if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> kind strength]} {
       puts [format "%s: %.1f fF on %s, which has no stronger kind" [$net getName] $load [$master getName]]
       continue
