@@ -318,6 +318,54 @@ placement.rst.
      -
      - 57 leaf-buffer copies moved clock arrivals that the repairs timed on
        estimates; dropped, step off in the flow
+   * - sizing round on the closure round, first start (sixth_pass.rst; flow of
+       93b6269)
+     - 65c0d26
+     - GDS; sign-off's parasitics, slack, clocks and electrical groups
+     - +0.131
+     - 0
+     - +0.048
+     - 0
+     - not run
+     -
+     - setup met; 3 capacitance pins (316 and 303 fF, an SRAM output at 66.3
+       fF) that the resizer judged on estimates
+   * - sizing round, second start with the load step (sixth_pass.rst; flow of
+       6e9b09f)
+     - 65c0d26
+     - GDS; sign-off's timing groups, then the whole run (snapshot)
+     - +0.147
+     - 0
+     - -0.024 (fast, 1 endpoint)
+     - 0
+     - see sixth_pass.rst
+     -
+     - every load limit met; hold miss from a clock leaf rerouted for a diode's
+       new name; clock-pin slew 340.4 ps on 72 pins
+   * - clock trial B routed (seventh_pass.rst, branch ``pass7``)
+     - 65c0d26
+     - detailed route, the stage's own extraction
+     - -3.45
+     - -62.09
+     - -0.48
+     - 0
+     - not run
+     -
+     - routed in 1 h 25 min; clock check fails only on 26 registers behind
+       two gate copies straddling ``u_schedule_table`` (up to 2.683 ns, mean
+       1.738); clock-pin slew 235 ps on 60 pins; route repair stopped for
+       trial C
+   * - clock trial C at global route (seventh_pass.rst, branch ``pass7``)
+     - 65c0d26
+     - global route
+     - -1.05
+     - -32.30
+     - -0.51 (left to the route repair)
+     - 0
+     - not run
+     -
+     - 240 gate copies; clock check passes on placement estimates (1.431 to
+       1.814 ns, SRAMs 0.297 ns early)
    * - late-frame drop ECO on the sixth pass (eco.rst, signoff.csv)
      - 65c0d26 + ``eco/late_drop_rtl.patch``
      - GDS, ``signoff run signoff/ttes_eco.toml``: FAIL on slack, clocks,

@@ -54,6 +54,65 @@ overflow left stops the stage. The stage then read, at 8 threads::
 The worst slack is as after the incremental reroute (-0.59 ns), the total is
 worse (-25.26 against -14.77 ns), and the full route's detours left 2 pins
 over the slew limit (3.11 ns at ``_60019_/D``) and 3 over 300 fF (up to 320
-fF), all for the route repair to mend. The detailed route of this global
-route was started at 8 threads; it takes about 3 hours 10 minutes in the
-sixth pass's timing, and the route repair after it about 5 hours 30 minutes.
+fF), all for the route repair to mend.
+
+Trial B routed
+--------------
+
+The detailed route (``make detail_route THREADS=8``) took 1 h 25 min, against
+3 h 10 min in the sixth pass, and ended with 0 router violations after three
+antenna rounds (65, 8 and 1 violations). Its extraction, against the sixth
+pass's at the same stage::
+
+    trial B        worst slack max -3.45   tns max -62.09    worst slack min -0.48   tns min -5.33
+    sixth pass     worst slack max -2.81   tns max -116.47   worst slack min -0.21   tns min -2.06
+
+``make check_clock CLOCK_DB=build/ttes/5_route.odb`` (extracted from the routed
+wires) judges the tree that the route repair leaves as it is::
+
+    clk_core slow registers  9230  insertion min 1.479 mean 1.738 max 2.683 ns  skew 1.204 ns
+    FAIL  clk_core at slow: registers from 1.479 to 2.683 ns, more than 0.300 ns from the mean 1.738
+    clk_core fast registers  9230  insertion min 0.619 mean 0.751 max 1.091 ns  skew 0.472 ns
+    clk_reg  slow registers    93  insertion min 0.437 mean 0.443 max 0.452 ns  skew 0.015 ns
+    clk_core slow sram lead over the register mean: average 0.297 ns, from 0.195 to 0.342 ns
+
+Every register but 26 lies within 0.30 ns of the mean (the earliest 0.259 ns
+before it), and the SRAMs lead by 0.195 to 0.342 ns, as planned. The 26 late
+registers (read with a scratch script over the same extraction) are all the
+sinks of two clock-gate copies, ``clock_gate_copy_net_100`` (13 sinks, up to
+2.683 ns) and ``clock_gate_copy_net_95`` (13, up to 2.191 ns), whose
+registers stand above and below ``u_schedule_table`` (x 1790 to 2574 um, y 669
+to 860 um): trial B halves a group that crosses a macro only when it has 16
+sinks or more. Clock-pin slew on the same extraction at typical: 60 pins over
+150 ps on 17 leaves, at most 235 ps (the main line's closure round: 73 pins on
+20 leaves, at most 340 ps on the same script), 12 of the 17 again leaves
+of gate copies around ``u_schedule_table``, and two register-tree leaves of
+470 to 480 um.
+
+Trial C
+-------
+
+The clock stage then halves a group whose sinks stand on both sides of a
+macro (above and below it within its width, or left and right within its
+height) however few its sinks, and a group of 4 or more sinks over 400 um
+(branch ``pass7``). A first form that halved every group whose box overlapped
+a macro made 300 gate copies against trial B's 114 and was stopped at the
+clock stage, since trial A's 245 copies had loaded the gate and scan enables.
+Trial C (commits 3eec267 and the one after it) made 240 gate copies. At the
+clock stage (placement estimates) it reads -0.98 / -16.81 ns setup and +0.03
+ns hold (trial B: -0.84 / -3.19), and ``make check_clock`` passes::
+
+    clk_core slow registers  9230  insertion min 1.431 mean 1.607 max 1.814 ns  skew 0.383 ns
+    clk_core fast registers  9230  insertion min 0.670 mean 0.756 max 0.896 ns  skew 0.226 ns
+    clk_core slow sram lead over the register mean: average 0.297 ns, from 0.228 to 0.344 ns
+    clock skew check: passed
+    late-term leaf check: passed
+
+The global route stage (8 threads) ended with 0 congested cells after its
+incremental reroute, so no full reroute was needed, and read -1.05 / -32.78
+ns setup and -0.51 ns hold after its repair (trial B -0.59, the sixth pass
+-0.92 ns). Its detailed route was running when this record was written.
+
+Trial B's route repair was stopped when trial C started, so trial B has no
+repaired or signed-off figure; its clock stage, global route and routed
+databases are kept outside the repository for comparison.

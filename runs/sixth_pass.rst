@@ -548,3 +548,80 @@ Whole sign-off run on the closure round (``signoff run signoff/ttes.toml
 
 The open groups read as in the timing-groups run above (setup -0.15958 ns,
 315.6 fF, 340.29 ps), each under its pending row; power 88.943 mW.
+
+Sizing round stage (``make close_size``)
+----------------------------------------
+
+The closure round's three setup misses lie on cells that it placed after its
+own sizing: the diode splits' ``sg13g2_buf_4`` (``diode_split_42`` into 166
+fF, 0.60 ns; ``diode_split_15`` into 147 fF) on channel A's time base fan-out
+to the window bank's compare, after a ``sg13g2_buf_2`` of the placement
+repair into 116 fF. A second stage on the closure round's routed database
+(``flow/close_size.tcl``, database ``5_5_size.odb``, which ``finish`` now
+reads) sizes gates and swaps pins on the closure round's extraction (no new
+buffers), repairs hold, and routes only what changed, with the closure
+round's steps for legalising with unchanged cells locked and for routing
+(now in ``flow/route_round.tcl``). On that extraction, with the changed nets
+estimated::
+
+    before     worst slack max -0.30   tns max -0.99   worst slack min 0.01
+    after      worst slack max 0.15    tns max 0.00    worst slack min 0.05
+    16 cells resized (diode_split_42 to sg13g2_buf_8, place32261 to sg13g2_buf_4, ...), 15 pin swaps, 19 hold buffers
+
+First start (flow of 93b6269, 7 threads, about 52 minutes; its log was
+overwritten by the second start, and these lines come from the session's
+notes): its own extraction read -0.01 / -0.01 ns setup and +0.02 ns hold,
+and sign-off's timing groups (``signoff run signoff/ttes.toml --only
+parasitics,slack,clocks,electrical -j 7 --out build/signoff/size_a``)::
+
+    figures: period_ns=8.7 setup_slack_ns=0.13134 hold_slack_ns=0.047887
+    fail capacitance/func/slow_1p08V_125C: 3 pins over; worst place29386/X 316 fF (at most 300), place31453/X 303 fF (at most 300)
+    (the third: u_tx_buffer_1.u_sram/B_DOUT[5], 66.3 fF against 64 fF)
+    fail slew/func/typ_1p20V_25C: 339.62 ps (at most 150) ... 72 of 9323 pins over
+
+Setup was met. The repair had left ``place29386`` alone although its
+extracted load was 316 fF: the resizer judges a load on placement
+estimates, on which that wire (a ``sg13g2_buf_1`` to one register) is short,
+and ``place31453`` and the SRAM output gained load from cells that the round
+upsized. The stage then gained a load step on the extraction (6e9b09f):
+after the sizing it reads the closure round's extraction again under the new
+pins, gives each driver within 10% of its limit the next drive strength of
+its kind (limits read from the slow Liberty), gives each SRAM output over 56
+fF a ``sg13g2_buf_4`` beside the pin, and repairs hold again (on estimates
+taken afresh; cells swapped outside the resizer had stopped its next command
+with EST-0104 in a scratch run). On the same database it changed 13 cells:
+two SRAM-output buffers, 8 drivers up one size (``place29386`` and
+``place31453`` among them) and 3 registers.
+
+Second start (flow of 6e9b09f, 6 to 7 threads, about 1 h 50 min, the diode
+split's antenna round repeating on one net): own extraction +0.01 ns setup,
+-0.05 ns hold; sign-off's timing groups (``--out build/signoff/size_b``)::
+
+    figures: period_ns=8.7 setup_slack_ns=0.14715 hold_slack_ns=-0.024223
+    fail hold/func/fast_1p32V_m40C: -0.024219 ns (at least 0), u_reg_file.event_flags[10]$_DFF_PN0_/Q to slew_rate[10]$_DFF_PN1_/SCD; 1 of 19254 endpoints miss
+    fail slew/func/typ_1p20V_25C: 340.4 ps (at most 150), g_rx[2].u_rx_port.pcf_membership[28]$_DFFE_PP_/CLK; 72 of 9323 pins over
+    electrical: no capacitance or slew pin over its limit (the group failed only on its pending row, now removed)
+
+Setup and every load limit were met; hold missed on one scan data input.
+Reading that path against the first start's: the capture register's clock
+arrived 0.070 ns later at fast (0.9376 against 0.8680 ns), its pin slew 0.28
+against 0.15 ns, because its clock leaf had been routed again. Nothing on
+that leaf had changed but the names of two antenna diodes: the round renames
+diodes to close gaps in their names (the antenna repair needs that) after
+taking the nets' shapes, so every net with a renamed diode read as changed
+and lost its wire, and none of the repairs had timed the new wires. The
+closure round did the same with its 62 renamed diodes. Fix (the commit after
+6e9b09f): the shapes taken before the edits follow the renaming, and the
+load step leaves registers at their size, since a new master changes the
+clock pin and with it the leaf's wire. The whole sign-off run below is of the
+second start's database; the third start, with the fix, was begun at the
+same time.
+
+``duplicates --change`` on the main line finds 4 pairs: the sizing round's
+session setup against the closure round's, the route repair's and the ECO's,
+and ``flow/route_round.tcl``'s routing sequence against the closure round's
+own copy. On branch ``pass7`` the route repair, both rounds and the ECO open
+their database through one procedure and route through ``route_round.tcl``
+(one same-shape pair of 8 lines left); that enters the main line with the
+seventh pass, since changing ``close.tcl`` or ``route_repair.tcl`` here would
+rerun those stages on a database that no longer needs them.

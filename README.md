@@ -14,39 +14,34 @@ staging.
 ![routed layout](runs/final.png)
 
 The design is **not signed off**, and neither revision is. The base is the
-sixth routed pass (RTL of 65c0d26, flow of b158968), judged whole by
-`signoff run signoff/ttes.toml` (runs/signoff.csv, runs/sixth_pass.rst): setup
--2.149 ns at slow on 12 endpoints, 19 slew and 23 capacitance pins and
-clock-pin slew (328.59 ps at typical) open; hold, LVS, routing, extraction,
-DRC, antennas and IR clean.
+sixth routed pass (RTL of 65c0d26) with two rounds on its routed database:
+a closure round (`make close`, `flow/close.tcl`) that drives nets routed round
+an SRAM from a `sg13g2_buf_8` beside each weak driver and removes the setup
+repair's chains of single-fanout buffers, and a sizing round (`make
+close_size`, `flow/close_size.tcl`) that sizes gates on the closure round's
+extraction and gives each driver near its load limit, read on that
+extraction, the next drive strength (runs/sixth_pass.rst). Built by the flow
+of 6e9b09f and judged by `signoff run signoff/ttes.toml` (timing groups, and
+a whole run of the same database; runs/signoff.csv), it meets setup (+0.147
+ns at slow, from -2.149 ns on the sixth pass and -0.160 ns after the closure
+round) and every slew and capacitance limit. Open: hold by 0.024 ns at fast
+on one scan data input (`slew_rate[10]`), whose clock leaf the sizing round
+routed again only because an antenna diode on it was renamed (fixed in the
+flow since; the rerun was not judged in full when these figures were
+written), clock-pin slew (340.4 ps at typical on 72 pins, limit 150 ps) and
+the project's own clock bound, from the sixth pass's clock tree, which both
+rounds leave as it is.
 
-A closure round on its routed database (`make close`, `flow/close.tcl`, flow of
-09c6845, whose clock step is off by default since a later commit) then mended the two causes read from its worst paths: weak gates
-driving nets that the router takes round an SRAM now drive them through a
-`sg13g2_buf_8` beside the gate, and the setup repair's chains of up to 32
-single-fanout buffers are gone. Run without its clock-leaf step
-(`CLOSE_CLOCK_SPLITS=0`) and taken through fill and GDS, it reads at sign-off
-(`signoff run signoff/ttes.toml --record`, verdict SIGNOFF OPEN: every miss is
-on the pending list): setup -0.160 ns at slow on 3 endpoints (-0.230 ns in
-all), hold +0.044 ns, no slew miss, one pin at 315.6 fF against 300, and
-clock-pin slew 340.29 ps on 72 pins, which that run leaves as it was. The 27
-other groups pass on its layout, DRC, LVS, routing, extraction, antennas, IR
-(power 88.94 mW), gatesim, equivalence and mutants among them. The
-same round with its clock-leaf step (copies of leaf buffers whose registers
-stand on both sides of an SRAM) routed clean but read -1.36 ns setup and -0.14
-ns hold on its own extraction, since the copies moved registers' clock arrival
-in ways the repairs had timed on estimates; that step is off in the flow.
+The clock's misses come from clock-gate leaves whose registers stand above
+and below the SRAM row. Clock trials that split such groups are taken
+through routing on branch `pass7` (runs/seventh_pass.rst): trial B, routed,
+keeps every register but 26 within 0.30 ns of the mean and brings clock-pin
+slew to 235 ps on 60 pins; trial C also splits the small groups that still
+straddled an SRAM. Neither is in the flow.
 
-The remaining setup miss is the window bank's compare of a receive channel's
-local time with the window table, across the SRAM row (runs/sixth_pass.rst).
-The clock's misses come from clock-gate leaves whose registers straddle the
-same row and from upper tree nets with 800 um between buffers; a clock stage
-that splits such groups is judged at global route on branch `pass7` and is
-not in the flow.
-
-The late-frame drop ECO is routed on the sixth pass's database before the
-closure round (runs/eco.rst). The misses are listed below and in
-`signoff/pending`.
+The late-frame drop ECO is routed on the sixth pass's database before both
+rounds (runs/eco.rst) and was not rerun on them. The misses are listed below
+and in `signoff/pending`.
 
 ## Release 1.0
 
@@ -72,8 +67,8 @@ names another run. "CI" is `.ci/run`. Records of the runs are in
 
 | target | required | measured | run | state |
 | --- | --- | --- | --- | --- |
-| core clock, setup at slow 1.08 V 125 C | 8.70 ns, 0.26 ns uncertainty, 5% OCV | -2.149 ns (12 of 19,258 endpoints, -15.65 ns); after the closure round -0.160 ns (3 endpoints, -0.230 ns) | sixth pass; closure round without clock splits (flow of 09c6845), whole sign-off run (runs/signoff.csv) | open |
-| hold, every corner | 0.05 ns uncertainty | +0.079 ns slow, +0.071 ns typical, +0.048 ns fast, both modes; +0.044 ns worst after the closure round | sixth pass; closure round | met |
+| core clock, setup at slow 1.08 V 125 C | 8.70 ns, 0.26 ns uncertainty, 5% OCV | -2.149 ns (12 of 19,258 endpoints, -15.65 ns); after the closure round -0.160 ns (3 endpoints); after the sizing round +0.147 ns | sixth pass; closure round (flow of 09c6845); sizing round (flow of 6e9b09f), sign-off's timing groups and whole run (runs/signoff.csv) | met |
+| hold, every corner | 0.05 ns uncertainty | +0.079 ns slow, +0.071 ns typical, +0.048 ns fast, both modes; +0.044 ns worst after the closure round; -0.024 ns at fast (-0.003 ns typical) on one endpoint after the sizing round | sixth pass; closure round; sizing round (flow of 6e9b09f) | open |
 | register-port clock and crossings | 40 ns, asynchronous | crossings, constraints and exceptions pass in both modes | sixth pass | met |
 | receive throughput | at least 3678 Mb/s per channel | 3678.2 Mb/s | bench `workload`, CI | met in RTL simulation |
 | transmit latency, slot to first word | at most 6 cycles, spread 0 | 5 cycles, spread 0 | bench `workload`, CI | met in RTL simulation |
@@ -86,8 +81,8 @@ names another run. "CI" is `.ci/run`. Records of the runs are in
 | DRC (kit's deck) | clean | clean | sixth pass | met |
 | clock insertion and skew | own bound: registers within 0.30 ns of the mean; SRAMs about 0.3 ns early | mean 1.705 ns at slow, registers 1.476 to 2.131 ns (the 13 late ones behind one clock-gate copy); SRAMs 0.087 to 0.541 ns early, 0.300 ns on average (`make check_clock` on the routed database) | sixth pass | open |
 | port-register skew | within 0.5 ns of the mean | 0.169 ns at slow | sixth pass | met |
-| clock-pin slew | 150 ps at typical | up to 328.59 ps on 64 of 9,323 pins; 340.29 ps on 72 after the closure round without its clock step | sixth pass; closure round | open |
-| slew, capacitance, fanout | Liberty limits, 300 fF, 8 | 19 pins over slew and 20 over 300 fF at slow, 3 SRAM outputs over 64 fF at typical; after the closure round no slew miss, one pin at 315.6 fF (`place29386`, a `sg13g2_buf_1`), SRAM outputs within their limit; fanout met | sixth pass; closure round | open |
+| clock-pin slew | 150 ps at typical | up to 328.59 ps on 64 of 9,323 pins; 340.4 ps on 72 after the closure and sizing rounds; 235 ps on 60 pins with clock trial B (the flow's extraction, not sign-off) | sixth pass; sizing round; trial B routed on branch `pass7` | open |
+| slew, capacitance, fanout | Liberty limits, 300 fF, 8 | 19 pins over slew and 20 over 300 fF at slow, 3 SRAM outputs over 64 fF at typical; after the closure round one pin at 315.6 fF; after the sizing round none over any limit | sixth pass; closure round; sizing round (flow of 6e9b09f) | met |
 | LVS, routing check and extraction | clean | clean: every net wired and extracted | sixth pass | met |
 | antennas, router check | clean | pass | sixth pass | met |
 | late-frame drop ECO | at most 300 cells added or moved, frozen ports, pins, outline and tree; the base's targets | 69 cells added or moved (sign-off's count), frozen checks, macro places, DRC, LVS, gatesim and IR pass; setup -2.3625 ns at slow (the base's paths), hold +0.051 ns; 27 slew and 22 capacitance pins, the worst 480.7 fF on channel A's window-closed register output (the edit's unbuffered 662 um net); clock-pin slew 328.16 ps | ECO on the sixth pass, `signoff run signoff/ttes_eco.toml` (runs/eco.rst) | open |
@@ -126,9 +121,13 @@ Closed:
   without a wire, a closure round on the routed database (`make close`:
   buffers beside weak drivers of nets routed round an SRAM, the setup repair's
   buffer chains removed, sizing and hold repair with unchanged cells locked,
-  the changed nets routed again), fill without decap cells, and the GDS with
-  pins on the label layer. Hold, LVS, routing check, extraction, DRC, antennas and IR drop pass
-  at sign-off (sixth pass).
+  the changed nets routed again), a sizing round after it (`make
+  close_size`: sizing and pin swaps on the extraction, drivers near their
+  load limit on the extraction one size up, SRAM outputs near theirs
+  buffered), fill without decap cells, and the GDS with pins on the label
+  layer. Setup, every load and slew limit, LVS, routing check, extraction,
+  DRC, antennas and IR drop pass at sign-off (sizing round; whole run in
+  runs/sixth_pass.rst).
 * Sign-off configuration: crossings of the register handshake and both resets,
   scan as inserted, the drop analysis fed only at the assumed chip strap
   crossings (integration notes).
@@ -156,33 +155,34 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 
-* Routed setup, capacitance and clock-pin slew. The sixth pass read -2.149 ns
-  setup at slow on 12 endpoints, 19 slew and 20 capacitance pins at slow, 3
-  SRAM outputs over their 64 fF limit at typical and 328.59 ps clock-pin slew
-  at typical; its worst nets join cells placed on either side of the SRAM row
-  (y = 635 to 860 um), routed round an SRAM while the route repair estimated
-  them straight, and the setup repair had strung chains of up to 32
-  single-fanout buffers. The closure round (`make close`) mends both on the
-  routed database: -0.160 ns on 3 endpoints, no slew miss and one capacitance
-  miss remain without its clock step, and every layout check passes on it
-  (whole sign-off run, SIGNOFF OPEN). Its clock step, which splits the
-  leaves behind the clock-pin slew misses, made setup (-1.36 ns) and hold
-  (-0.14 ns) worse once routed and is off (runs/sixth_pass.rst); the
-  clock-pin slew stays open at 340.29 ps.
+* Hold on one endpoint and clock-pin slew. The sixth pass read -2.149 ns
+  setup at slow, 19 slew and 23 capacitance pins and 328.59 ps clock-pin slew
+  at typical; its worst nets join cells on either side of the SRAM row (y =
+  635 to 860 um), routed round an SRAM while the route repair estimated them
+  straight. The closure and sizing rounds mend setup and loads on the routed
+  database (+0.147 ns, no load or slew pin over its limit), but the sizing
+  round's start that was judged missed hold by 0.024 ns at fast on
+  `slew_rate[10]`'s scan data input: it rerouted that register's clock leaf
+  untimed, for a diode's new name. The flow now keeps such wires; its rerun
+  was not judged by sign-off when these figures were written. Clock-pin slew
+  stays at 340.4 ps on 72 pins (20 leaves, 15 of them with registers on both
+  sides of the SRAM row); the closure round's leaf copies made setup and
+  hold worse and are off.
 * The clock's own bound (registers within 0.30 ns of the mean after routing):
-  1.476 to 2.131 ns at slow on the sixth pass, the late registers all behind
-  one clock-gate copy whose registers straddle the SRAM row. A clock stage that
-  also splits gate groups at SRAMs and allows 400 um between tree buffers
-  (trial B) passes the clock check on placement estimates and reads -0.59 ns
-  after the global route stage's repair against the sixth pass's -0.92 ns,
-  with that stage corrected (branch `pass7`, commit 636285f); it is not routed
-  and not in the flow.
+  1.481 to 2.159 ns at slow on the closure round, the late registers behind
+  one clock-gate copy whose registers straddle the SRAM row. Clock trial B
+  (branch `pass7`, runs/seventh_pass.rst), routed: 1.479 to 2.683 ns, every
+  register but the 26 behind two gate copies straddling `u_schedule_table`
+  within the bound, SRAMs 0.195 to 0.342 ns early. Trial C also splits
+  those small groups; it passes the check on placement estimates and was in
+  detailed routing when this was written. Neither is in the flow.
 * The global route stage on the main line: its incremental reroute counts
   congestion from a report that mode never writes (pending
-  global-route-count), and it can stop after a long antenna repair (EST-0005,
-  seen on clock trial B). Both are corrected on branch `pass7`, to enter the
-  flow with its clock stage, since any change there reruns a pass from global
-  route.
+  global-route-count), it can stop after a long antenna repair (EST-0005,
+  seen on clock trial B), and congestion left by its incremental reroute
+  marks guides that the detailed router then refuses (DRT-0352, trial B).
+  All three are corrected on branch `pass7`, to enter the flow with its clock
+  stage, since any change there reruns a pass from global route.
 * The ECO revision (runs/eco.rst), routed with the edit of b158968 on the
   sixth pass before the closure round: the base's setup, slew and clock-pin
   slew misses, and 480.7 fF on the output of channel A's window-closed
@@ -191,7 +191,8 @@ Open (each in `signoff/pending` with its figure):
   a `sg13g2_buf_8` beside the register and reaches channel A's staging write
   register, 1.1 mm away across the SRAM row, through a second one midway
   (commit 25eddc5); on the sixth pass it placed 72 cells and moved none, but it
-  was not routed or judged, and the ECO was not rerun on the closure round.
+  was not routed or judged, and the ECO was not rerun on the closure or
+  sizing round.
 * The review's row S4 (windows loaded late when many change at once) is open.
   Schedules must keep the interface document's load rule: no more than
   `RX_WINDOWS` windows open at once, the window `RX_WINDOWS` + 2 places earlier
