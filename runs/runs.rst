@@ -366,6 +366,18 @@ placement.rst.
      -
      - 240 gate copies; clock check passes on placement estimates (1.431 to
        1.814 ns, SRAMs 0.297 ns early)
+   * - clock trial C routed (seventh_pass.rst, branch ``pass7``)
+     - 65c0d26
+     - detailed route, the stage's own extraction
+     - -3.83
+     - -123.33
+     - -0.30
+     - 0
+     - not run
+     -
+     - ``make check_clock`` passes on the routed wires (1.527 to 1.981 ns,
+       mean 1.763; SRAMs 0.198 to 0.392 ns early); clock-pin slew over 150 ps
+       on 3 pins (226 ps), flow's extraction
    * - late-frame drop ECO on the sixth pass (eco.rst, signoff.csv)
      - 65c0d26 + ``eco/late_drop_rtl.patch``
      - GDS, ``signoff run signoff/ttes_eco.toml``: FAIL on slack, clocks,

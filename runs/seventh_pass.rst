@@ -111,7 +111,31 @@ ns hold (trial B: -0.84 / -3.19), and ``make check_clock`` passes::
 The global route stage (8 threads) ended with 0 congested cells after its
 incremental reroute, so no full reroute was needed, and read -1.05 / -32.78
 ns setup and -0.51 ns hold after its repair (trial B -0.59, the sixth pass
--0.92 ns). Its detailed route was running when this record was written.
+-0.92 ns).
+
+Trial C routed (``make detail_route THREADS=8``, about 1 h 45 min, 0 router
+violations): its extraction reads -3.83 / -123.33 ns setup and -0.30 / -3.06
+ns hold, for the route repair to mend (trial B -3.45 / -62.09, the sixth pass
+-2.81 / -116.47). ``make check_clock CLOCK_DB=build/ttes/5_route.odb``, on
+parasitics extracted from the routed wires, passes::
+
+    clk_core slow registers  9230  insertion min 1.527 mean 1.763 max 1.981 ns  skew 0.454 ns
+    clk_core fast registers  9230  insertion min 0.652 mean 0.768 max 0.916 ns  skew 0.265 ns
+    clk_reg  slow registers    93  insertion min 0.438 mean 0.444 max 0.452 ns  skew 0.014 ns
+    clk_core slow sram lead over the register mean: average 0.298 ns, from 0.198 to 0.392 ns
+    clock skew check: passed
+    late-term leaf check: passed
+
+This is the first routed tree of the project that keeps every register
+within 0.30 ns of the mean at slow, with the SRAMs about 0.3 ns early as
+planned and the free leaves beside each window-closed register. Clock-pin
+slew on the same extraction at typical (the scratch script used above, not
+sign-off): 3 pins over 150 ps, at most 226 ps, one on each of three leaves of
+the register tree whose 6 or 7 sinks the tree builder's clustering spread
+over 480 to 650 um (``clknet_8_186__leaf_clk_core_regs``,
+``clknet_8_234__leaf_clk_core_regs``, ``clknet_8_116__leaf_clk_core_regs``);
+no gate-copy leaf is over. The route repair, closure and sizing rounds, fill,
+GDS and sign-off of trial C remain; the tree they leave as it is.
 
 Trial B's route repair was stopped when trial C started, so trial B has no
 repaired or signed-off figure; its clock stage, global route and routed

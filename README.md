@@ -37,7 +37,10 @@ and below the SRAM row. Clock trials that split such groups are taken
 through routing on branch `pass7` (runs/seventh_pass.rst): trial B, routed,
 keeps every register but 26 within 0.30 ns of the mean and brings clock-pin
 slew to 235 ps on 60 pins; trial C also splits the small groups that still
-straddled an SRAM. Neither is in the flow.
+straddled an SRAM and, routed, passes the project's clock check on the
+extracted wires (registers 1.527 to 1.981 ns at slow, mean 1.763; SRAMs about
+0.3 ns early) with 3 clock pins over 150 ps (226 ps); its route repair and
+the rest are not yet run. Neither trial is in the flow.
 
 The late-frame drop ECO is routed on the sixth pass's database before both
 rounds (runs/eco.rst) and was not rerun on them. The misses are listed below
@@ -174,8 +177,10 @@ Open (each in `signoff/pending` with its figure):
   (branch `pass7`, runs/seventh_pass.rst), routed: 1.479 to 2.683 ns, every
   register but the 26 behind two gate copies straddling `u_schedule_table`
   within the bound, SRAMs 0.195 to 0.342 ns early. Trial C also splits
-  those small groups; it passes the check on placement estimates and was in
-  detailed routing when this was written. Neither is in the flow.
+  those small groups and, routed, passes the check (1.527 to 1.981 ns, mean
+  1.763) with 3 clock pins over 150 ps on three wide register-tree leaves;
+  it still needs its route repair, both rounds and sign-off. Neither is in
+  the flow.
 * The global route stage on the main line: its incremental reroute counts
   congestion from a report that mode never writes (pending
   global-route-count), it can stop after a long antenna repair (EST-0005,
