@@ -625,3 +625,74 @@ their database through one procedure and route through ``route_round.tcl``
 (one same-shape pair of 8 lines left); that enters the main line with the
 seventh pass, since changing ``close.tcl`` or ``route_repair.tcl`` here would
 rerun those stages on a database that no longer needs them.
+
+Third start (flow of b82f2a9, with the diode-name fix; 6 threads, about 1 h
+35 min): 128 nets changed against 137, the load step left the three
+registers within 10% of their limit at their size; own extraction +0.05 ns
+setup and +0.02 ns hold. Sign-off's timing groups (``--out
+build/signoff/size_c``, ``-j 4``)::
+
+    figures: period_ns=8.7 setup_slack_ns=0.25241 hold_slack_ns=0.045346
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_rc_table.u_sram/A_DOUT[28] 69.58 fF (at most 64), u_schedule_table.u_sram/A_DOUT[21] 65.32 fF (at most 64)
+    fail slew/func/typ_1p20V_25C: 340.49 ps (at most 150), g_rx[2].u_rx_port.pcf_membership[28]$_DFFE_PP_/CLK; 71 of 9323 pins over
+    (slack: every item passed; the group failed only on its pending row, now removed)
+
+Setup and hold are met at every corner in both modes. The two SRAM outputs
+were under the step's 56 fF on the closure round's extraction, but every
+round routes all 2,574 macro nets again (``unroute_changed``, since the router
+reads their stored wires back as non-orthogonal segments, DRT-1010), so
+their loads after the round are not those the step read. That is the open
+item of the design review's electrical finding: the SRAM nets should keep
+their wires, or the step must leave margin for their reroute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, slow unless named)
+     - closure round
+     - sizing round, 1st start
+     - 2nd start
+     - 3rd start
+   * - setup WNS (ns)
+     - -0.160 (3 endpoints)
+     - +0.131
+     - +0.147
+     - +0.252
+   * - hold WNS, every corner (ns)
+     - +0.044
+     - +0.048
+     - -0.024 (fast, 1 endpoint)
+     - +0.045
+   * - pins over a load limit
+     - 1 (315.6 fF)
+     - 3 (316, 303 fF; an SRAM output at 66.3 fF)
+     - 0
+     - 2 SRAM outputs (69.58, 65.32 fF)
+   * - clock-pin slew at typical
+     - 340.29 ps, 72 pins
+     - 339.62 ps, 72 pins
+     - 340.4 ps, 72 pins
+     - 340.49 ps, 71 pins
+
+Whole sign-off runs: the second start's database was judged whole from a
+snapshot of build/ttes in a separate checkout of 6e9b09f (``signoff run
+signoff/ttes.toml --record -j 4``); the third start's whole run (``--record
+-j 10``) was started at the end of the session.
+
+The second start's whole run (snapshot checkout of 6e9b09f, ``-j 4``, about 1
+h 50 min beside two routing runs; runs/signoff.csv)::
+
+    PASS  lvs          12 of 12 items passed, 3818 s
+    PASS  routing      6 of 6 items passed, 4837 s
+    PASS  gatesim      16 of 16 items passed, 5823 s
+    PASS  ir           2 of 2 items passed, 6015 s
+    PASS  mutants      2 of 2 items passed, 6213 s
+    PASS  drc          3 of 3 items passed, 6541 s
+    PASS  faults       5 of 5 items passed, 120 s
+    SIGNOFF FAIL ttes (not signed off): 26 passed; failed: electrical; open: slack, clocks; not applicable: lock, frozen, rebuilt, levels, record
+
+The verdict is FAIL only because the snapshot's pending list still held the
+capacitance row when the run read it (``nothing fails under the pending row
+ttes:electrical: remove the row``); slack is open on the hold miss above and
+clocks on the clock-pin slew. The lock group does not apply outside the
+project's own checkout. Power 88.958 mW.
