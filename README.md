@@ -21,16 +21,18 @@ repair's chains of single-fanout buffers, and a sizing round (`make
 close_size`, `flow/close_size.tcl`) that sizes gates on the closure round's
 extraction and gives each driver near its load limit, read on that
 extraction, the next drive strength (runs/sixth_pass.rst). Built by the flow
-of 6e9b09f and judged by `signoff run signoff/ttes.toml` (timing groups, and
-a whole run of the same database; runs/signoff.csv), it meets setup (+0.147
-ns at slow, from -2.149 ns on the sixth pass and -0.160 ns after the closure
-round) and every slew and capacitance limit. Open: hold by 0.024 ns at fast
-on one scan data input (`slew_rate[10]`), whose clock leaf the sizing round
-routed again only because an antenna diode on it was renamed (fixed in the
-flow since; the rerun was not judged in full when these figures were
-written), clock-pin slew (340.4 ps at typical on 72 pins, limit 150 ps) and
-the project's own clock bound, from the sixth pass's clock tree, which both
-rounds leave as it is.
+of b82f2a9 and judged by sign-off's timing groups (`signoff run
+signoff/ttes.toml --only parasitics,slack,clocks,electrical`), it meets setup
+(+0.252 ns at slow, from -2.149 ns on the sixth pass and -0.160 ns after the
+closure round) and hold at every corner (+0.045 ns). Open: two SRAM outputs
+over their 64 fF limit (69.58 and 65.32 fF), whose nets every round routes
+again after the load step has read them, clock-pin slew (340.49 ps at typical
+on 71 pins, limit 150 ps) and the project's own clock bound, both from the
+sixth pass's clock tree, which the rounds leave as it is. The last whole
+sign-off run (runs/signoff.csv) is of the round's previous start (flow of
+6e9b09f): DRC, LVS, routing, extraction, antennas, IR, gatesim, equivalence
+and mutants pass on it, and it missed hold by 0.024 ns on one endpoint, the
+fault that b82f2a9 fixed.
 
 The clock's misses come from clock-gate leaves whose registers stand above
 and below the SRAM row. Clock trials that split such groups are taken
@@ -70,8 +72,8 @@ names another run. "CI" is `.ci/run`. Records of the runs are in
 
 | target | required | measured | run | state |
 | --- | --- | --- | --- | --- |
-| core clock, setup at slow 1.08 V 125 C | 8.70 ns, 0.26 ns uncertainty, 5% OCV | -2.149 ns (12 of 19,258 endpoints, -15.65 ns); after the closure round -0.160 ns (3 endpoints); after the sizing round +0.147 ns | sixth pass; closure round (flow of 09c6845); sizing round (flow of 6e9b09f), sign-off's timing groups and whole run (runs/signoff.csv) | met |
-| hold, every corner | 0.05 ns uncertainty | +0.079 ns slow, +0.071 ns typical, +0.048 ns fast, both modes; +0.044 ns worst after the closure round; -0.024 ns at fast (-0.003 ns typical) on one endpoint after the sizing round | sixth pass; closure round; sizing round (flow of 6e9b09f) | open |
+| core clock, setup at slow 1.08 V 125 C | 8.70 ns, 0.26 ns uncertainty, 5% OCV | -2.149 ns (12 of 19,258 endpoints, -15.65 ns); after the closure round -0.160 ns (3 endpoints); after the sizing round +0.252 ns | sixth pass; closure round (flow of 09c6845); sizing round (flow of b82f2a9), sign-off's timing groups | met |
+| hold, every corner | 0.05 ns uncertainty | +0.079 ns slow, +0.071 ns typical, +0.048 ns fast, both modes; +0.044 ns worst after the closure round; +0.045 ns after the sizing round (its previous start, 6e9b09f: -0.024 ns at fast on one endpoint) | sixth pass; closure round; sizing round (flow of b82f2a9), timing groups | met |
 | register-port clock and crossings | 40 ns, asynchronous | crossings, constraints and exceptions pass in both modes | sixth pass | met |
 | receive throughput | at least 3678 Mb/s per channel | 3678.2 Mb/s | bench `workload`, CI | met in RTL simulation |
 | transmit latency, slot to first word | at most 6 cycles, spread 0 | 5 cycles, spread 0 | bench `workload`, CI | met in RTL simulation |
@@ -84,8 +86,8 @@ names another run. "CI" is `.ci/run`. Records of the runs are in
 | DRC (kit's deck) | clean | clean | sixth pass | met |
 | clock insertion and skew | own bound: registers within 0.30 ns of the mean; SRAMs about 0.3 ns early | mean 1.705 ns at slow, registers 1.476 to 2.131 ns (the 13 late ones behind one clock-gate copy); SRAMs 0.087 to 0.541 ns early, 0.300 ns on average (`make check_clock` on the routed database) | sixth pass | open |
 | port-register skew | within 0.5 ns of the mean | 0.169 ns at slow | sixth pass | met |
-| clock-pin slew | 150 ps at typical | up to 328.59 ps on 64 of 9,323 pins; 340.4 ps on 72 after the closure and sizing rounds; 235 ps on 60 pins with clock trial B (the flow's extraction, not sign-off) | sixth pass; sizing round; trial B routed on branch `pass7` | open |
-| slew, capacitance, fanout | Liberty limits, 300 fF, 8 | 19 pins over slew and 20 over 300 fF at slow, 3 SRAM outputs over 64 fF at typical; after the closure round one pin at 315.6 fF; after the sizing round none over any limit | sixth pass; closure round; sizing round (flow of 6e9b09f) | met |
+| clock-pin slew | 150 ps at typical | up to 328.59 ps on 64 of 9,323 pins; 340.49 ps on 71 after the closure and sizing rounds; 235 ps on 60 pins with clock trial B (the flow's extraction, not sign-off) | sixth pass; sizing round; trial B routed on branch `pass7` | open |
+| slew, capacitance, fanout | Liberty limits, 300 fF, 8 | 19 pins over slew and 20 over 300 fF at slow, 3 SRAM outputs over 64 fF at typical; after the closure round one pin at 315.6 fF; after the sizing round two SRAM outputs at 69.58 and 65.32 fF (its previous start: none over any limit) | sixth pass; closure round; sizing round (flow of b82f2a9) | open |
 | LVS, routing check and extraction | clean | clean: every net wired and extracted | sixth pass | met |
 | antennas, router check | clean | pass | sixth pass | met |
 | late-frame drop ECO | at most 300 cells added or moved, frozen ports, pins, outline and tree; the base's targets | 69 cells added or moved (sign-off's count), frozen checks, macro places, DRC, LVS, gatesim and IR pass; setup -2.3625 ns at slow (the base's paths), hold +0.051 ns; 27 slew and 22 capacitance pins, the worst 480.7 fF on channel A's window-closed register output (the edit's unbuffered 662 um net); clock-pin slew 328.16 ps | ECO on the sixth pass, `signoff run signoff/ttes_eco.toml` (runs/eco.rst) | open |
@@ -128,9 +130,9 @@ Closed:
   close_size`: sizing and pin swaps on the extraction, drivers near their
   load limit on the extraction one size up, SRAM outputs near theirs
   buffered), fill without decap cells, and the GDS with pins on the label
-  layer. Setup, every load and slew limit, LVS, routing check, extraction,
-  DRC, antennas and IR drop pass at sign-off (sizing round; whole run in
-  runs/sixth_pass.rst).
+  layer. Setup, hold, slew, LVS, routing check, extraction,
+  DRC, antennas and IR drop pass at sign-off (sizing round, timing groups;
+  the whole run of its previous start in runs/sixth_pass.rst).
 * Sign-off configuration: crossings of the register handshake and both resets,
   scan as inserted, the drop analysis fed only at the assumed chip strap
   crossings (integration notes).
@@ -158,19 +160,17 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 
-* Hold on one endpoint and clock-pin slew. The sixth pass read -2.149 ns
-  setup at slow, 19 slew and 23 capacitance pins and 328.59 ps clock-pin slew
-  at typical; its worst nets join cells on either side of the SRAM row (y =
-  635 to 860 um), routed round an SRAM while the route repair estimated them
-  straight. The closure and sizing rounds mend setup and loads on the routed
-  database (+0.147 ns, no load or slew pin over its limit), but the sizing
-  round's start that was judged missed hold by 0.024 ns at fast on
-  `slew_rate[10]`'s scan data input: it rerouted that register's clock leaf
-  untimed, for a diode's new name. The flow now keeps such wires; its rerun
-  was not judged by sign-off when these figures were written. Clock-pin slew
-  stays at 340.4 ps on 72 pins (20 leaves, 15 of them with registers on both
-  sides of the SRAM row); the closure round's leaf copies made setup and
-  hold worse and are off.
+* SRAM outputs and clock-pin slew. The sixth pass read -2.149 ns setup at
+  slow, 19 slew and 23 capacitance pins and 328.59 ps clock-pin slew at
+  typical; its worst nets join cells on either side of the SRAM row (y = 635
+  to 860 um), routed round an SRAM while the route repair estimated them
+  straight. The closure and sizing rounds mend setup, hold and loads on the
+  routed database (+0.252 ns, +0.045 ns), but two SRAM outputs end at 69.58
+  and 65.32 fF against 64: each round routes every macro net again
+  (DRT-1010), after its load step has read them. Clock-pin slew stays at
+  340.49 ps on 71 pins (20 leaves, 15 of them with registers on both sides
+  of the SRAM row); the closure round's leaf copies made setup and hold worse
+  and are off.
 * The clock's own bound (registers within 0.30 ns of the mean after routing):
   1.481 to 2.159 ns at slow on the closure round, the late registers behind
   one clock-gate copy whose registers straddle the SRAM row. Clock trial B
