@@ -696,3 +696,13 @@ capacitance row when the run read it (``nothing fails under the pending row
 ttes:electrical: remove the row``); slack is open on the hold miss above and
 clocks on the clock-pin slew. The lock group does not apply outside the
 project's own checkout. Power 88.958 mW.
+
+The third start's whole run (``signoff run signoff/ttes.toml --record -j 10``,
+flow of b82f2a9; runs/signoff.csv)::
+
+    PASS  lvs          12 of 12 items passed, 1466 s
+    PASS  drc          3 of 3 items passed, 4972 s
+    SIGNOFF OPEN ttes (not signed off): 28 passed; open: clocks, electrical; not applicable: frozen, rebuilt, levels, record
+
+Slack (setup and hold) passes; open are only the two SRAM outputs and the
+clock-pin slew, each under its pending row.

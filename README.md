@@ -28,11 +28,11 @@ closure round) and hold at every corner (+0.045 ns). Open: two SRAM outputs
 over their 64 fF limit (69.58 and 65.32 fF), whose nets every round routes
 again after the load step has read them, clock-pin slew (340.49 ps at typical
 on 71 pins, limit 150 ps) and the project's own clock bound, both from the
-sixth pass's clock tree, which the rounds leave as it is. The last whole
-sign-off run (runs/signoff.csv) is of the round's previous start (flow of
-6e9b09f): DRC, LVS, routing, extraction, antennas, IR, gatesim, equivalence
-and mutants pass on it, and it missed hold by 0.024 ns on one endpoint, the
-fault that b82f2a9 fixed.
+sixth pass's clock tree, which the rounds leave as it is. Its whole sign-off run
+(`signoff run signoff/ttes.toml --record`, runs/signoff.csv) reads SIGNOFF
+OPEN: 28 groups pass, DRC, LVS, routing, extraction, antennas, IR, gatesim,
+equivalence, mutants and slack among them, and only clocks and electrical are
+open, each on its pending row.
 
 The clock's misses come from clock-gate leaves whose registers stand above
 and below the SRAM row. Clock trials that split such groups are taken
