@@ -180,10 +180,14 @@ output resistance and 0.11 ns of intrinsic delay, so the delay-optimal repeater
 spacing, sqrt(2 t / (r c)), is about 1.3 mm. The slew limit binds earlier: at
 800 um the buffer sees 0.18 pF, and the far end of the wire slews about 0.14 ns
 at slow (0.09 ns from the buffer, 0.11 ns from the wire's 0.5 kohm against
-0.1 pF, combined as a root sum of squares), so the tree builder places a buffer
-every 800 um. The previous tree, with a buffer every 100 um, had 19 to 21 buffer
-levels and a mean insertion of 3.2 ns at slow; the current one has 6 to 9
-levels (runs/fourth_pass.rst).
+0.1 pF, combined as a root sum of squares). That is the layer model's wire;
+routed, the clock nets detour round the SRAMs and couple to their neighbours,
+and the tree of the sixth pass, with a buffer every 800 um, slewed up to 340 ps
+at typical on its clock pins. The tree builder therefore places a buffer every
+400 um, half the model's limit (the seventh pass's trials B and C, and the
+flow since). The first tree, with a buffer every 100 um, had 19 to 21 buffer
+levels and a mean insertion of 3.2 ns at slow; the fourth pass's, at 800 um,
+had 6 to 9 levels (runs/fourth_pass.rst).
 
 The tree builder models the clock wire on Metal4 and Metal5, where the long
 nets run, instead of the platform's default (2.5 ohm/um, a Metal2-like figure),
@@ -199,10 +203,14 @@ status bits are the register file's ``EVENT[10:8]``, present in the base.
 Clock gates stand beside their registers. The registers of the receive header
 gates spread over 1.4 mm and those of each window entry over 1.3 mm, because
 their fields feed logic all over the die, so the clock stage splits each gate's
-registers across the longer side of their bounding box until every group fits
-in 400 um or has fewer than 16 registers, and gives every group a copy of the
-gate at its centre, with the same clock, enable and test enable. The 34 gates
-of the RTL become 129 cells in the layout.
+registers across the longer side of their bounding box while a group stands on
+both sides of an SRAM (above and below it within its width, or left and right
+of it within its height), however few its registers, or while a group of 4
+registers or more spans over 400 um, and gives every group a copy of the gate
+at its centre, with the same clock, enable and test enable. A group that
+straddles an SRAM has one branch routed round the macro: with only groups of 16
+or more split, 26 registers behind two such copies arrived up to 0.95 ns after
+the register mean once routed (runs/seventh_pass.rst, trial B).
 
 The SRAM clock pins leave the register tree before it is built. Each SRAM gets
 a buffer below its pins, fed through a tap buffer beside the tree net whose

@@ -30,21 +30,72 @@ proc center {iterm} {
 }
 
 # the registers of the receive header gates spread over 1.4 mm and those of each window entry over 1.3 mm,
-# since their fields feed logic all over the die, and the gates' leaves then slewed and arrived late. The
-# sinks are halved across their longer side until each group fits in 400 um or has fewer than 16 sinks, and
-# every group but the first gets a copy of the gate at its centre, with the same clock, enable and test enable.
-# Sinks are halved until a group spans at most max_span um or has fewer than few sinks
-proc sink_groups {sinks max_span few} {
+# since their fields feed logic all over the die, and the gates' leaves then slewed and arrived late. A
+# gate's sinks are halved across their longer side while a group stands on both sides of an SRAM (above and
+# below it within its width, or left and right of it within its height), however few its sinks, or while a
+# group of 4 sinks or more spans over 400 um. Every group but the first gets a copy of the gate at its
+# centre, with the same clock, enable and test enable. Halving only groups of 16 sinks or more left 26
+# registers behind two small gate copies around u_schedule_table 0.95 ns late once routed (seventh pass,
+# trial B); groups whose box merely crossed a macro, halved however small, made 300 copies that loaded the
+# gate and scan enables.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc straddles_macro {points} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    set above 0
+    set below 0
+    set left 0
+    set right 0
+    foreach point $points {
+      lassign $point x y
+      if {$x >= $x0 && $x <= $x1} {
+        if {$y > $y1} {set above 1}
+        if {$y < $y0} {set below 1}
+      }
+      if {$y >= $y0 && $y <= $y1} {
+        if {$x > $x1} {set right 1}
+        if {$x < $x0} {set left 1}
+      }
+    }
+    if {($above && $below) || ($left && $right)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# a gate's register group is split while it straddles an SRAM (2 sinks or more) or spans over 400 um with
+# 4 sinks or more
+proc split_gate_group {sinks points span} {
+  set count [llength $sinks]
+  if {$count >= 2 && [straddles_macro $points]} {
+    return 1
+  }
+  expr {$count >= 4 && $span > 400 * $::microns}
+}
+
+# Sinks are halved until split_group, given the sinks, their centres and the longer side of their box,
+# returns 0
+proc sink_groups {sinks split_group} {
   set xs {}
   set ys {}
+  set points {}
   foreach iterm $sinks {
     lassign [center $iterm] x y
     lappend xs $x
     lappend ys $y
+    lappend points [list $x $y]
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {max($width, $height) <= $max_span * $::microns || [llength $sinks] < $few} {
+  if {![{*}$split_group $sinks $points [expr {max($width, $height)}]]} {
     return [list $sinks]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
@@ -62,7 +113,12 @@ proc sink_groups {sinks max_span few} {
   foreach entry [lrange $sorted $half end] {
     lappend high [lindex $entry 1]
   }
-  concat [sink_groups $low $max_span $few] [sink_groups $high $max_span $few]
+  concat [sink_groups $low $split_group] [sink_groups $high $split_group]
+}
+
+# a tree buffer's loads are split while more than 8
+proc split_wide {sinks points span} {
+  expr {[llength $sinks] > 8}
 }
 
 proc place_at_centre {inst sinks} {
@@ -92,7 +148,7 @@ foreach gate $gates {
       lappend sinks $iterm
     }
   }
-  set groups [sink_groups $sinks 400 16]
+  set groups [sink_groups $sinks split_gate_group]
   place_at_centre $gate [lindex $groups 0]
   foreach group [lrange $groups 1 end] {
     set copy [odb::dbInst_create $block [$gate getMaster] clock_gate_copy_$copies]
@@ -115,10 +171,11 @@ global_connect
 detailed_placement
 
 # register tree; leaves of at most 7 sinks keep room under the kit's fanout limit of 8 for the late-drop flops.
-# A buffer every 800 um holds the slew of a buf_16 on Metal4 under 0.15 ns at slow (doc/floorplan.rst, Clock trees)
+# A buffer every 800 um holds the slew of a buf_16 on Metal4 under 0.15 ns at slow on the layer model; the
+# routed wires detour and couple, so the tree builder gets a buffer every 400 um (doc/floorplan.rst, Clock trees)
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 7 -sink_clustering_max_diameter 50 \
-  -distance_between_buffers 800 -balance_levels -repair_clock_nets -apply_ndr none
+  -distance_between_buffers 400 -balance_levels -repair_clock_nets -apply_ndr none
 global_connect
 
 proc driver_of {net} {
@@ -210,7 +267,7 @@ proc copy_wide_buffers {} {
       }
     }
     if {[llength $sinks] <= 8} continue
-    set groups [sink_groups $sinks -1 9]
+    set groups [sink_groups $sinks split_wide]
     lassign [center [$driver findITerm X]] x y
     set nearest ""
     foreach group $groups {
@@ -244,6 +301,73 @@ proc copy_wide_buffers {} {
 # a copy adds a load to the parent net, so the nets are gone over again until none is too wide
 for {set pass 0} {$pass < 4 && [copy_wide_buffers]} {incr pass} {}
 puts "$buffer_copies clock buffer copies keep every tree buffer within 8 loads"
+
+# Leaves whose farthest register lies far from the driver slew on the routed wire: on the seventh pass's
+# routed trial C, the three clock pins over 150 ps at typical were on the leaves whose farthest sink lay
+# 476, 606 and 801 um from the driver (the next leaves, 481 and 434 um, stayed under). A leaf whose farthest
+# sink lies over 450 um from its driver gets the driver at its sinks' centre where their box spans at most
+# 450 um (half-perimeter) and straddles no SRAM; otherwise its sinks are halved as the gates' are, and each
+# group but the first gets a copy of the driver on the same input net, at its centre. Copies load the parent,
+# which copy_wide_buffers then splits again
+proc farthest_sink {driver sinks} {
+  lassign [center [$driver findITerm X]] x y
+  set far 0
+  foreach iterm $sinks {
+    lassign [center $iterm] sink_x sink_y
+    set far [expr {max($far, abs($sink_x - $x) + abs($sink_y - $y))}]
+  }
+  return $far
+}
+
+proc split_far_leaf {sinks points span} {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lassign $point x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  expr {[llength $sinks] >= 2 && ($perimeter > 450 * $::microns || [straddles_macro $points])}
+}
+
+set far_moved 0
+set far_copies 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_of $net]
+  if {$driver eq "" || ![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} continue
+  set sinks {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend sinks $iterm
+    if {[string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {!$registers || [farthest_sink $driver $sinks] <= 450 * $microns} continue
+  set groups [sink_groups $sinks split_far_leaf]
+  place_at_centre $driver [lindex $groups 0]
+  incr far_moved
+  foreach group [lrange $groups 1 end] {
+    set copy [odb::dbInst_create $block [$driver getMaster] clock_leaf_copy_$far_copies]
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block clock_leaf_copy_net_$far_copies]
+    $copy_net setSigType CLOCK
+    [$copy findITerm X] connect $copy_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    place_at_centre $copy $group
+    incr far_copies
+  }
+  puts "[$net getName]: [llength $groups] groups, driver at the centre of the first"
+}
+for {set pass 0} {$pass < 4 && [copy_wide_buffers]} {incr pass} {}
+puts "$far_moved leaves with a far register: drivers moved to their sinks, $far_copies copies; $buffer_copies clock buffer copies in all"
 global_connect
 detailed_placement
 

@@ -137,7 +137,7 @@ $(FLOW_STAMPS)/cts.sha: $(FLOW_BUILD)/4_1_scan.odb flow/cts.tcl $(FLOW_COMMON) $
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
 	$(call openroad_stage,flow/cts.tcl,4_2_cts)
 
-$(FLOW_STAMPS)/global_route.sha: $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl $(FLOW_COMMON) $(FLOW_ROUTE) $(SDC_FILE) FORCE
+$(FLOW_STAMPS)/global_route.sha: $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl $(FLOW_COMMON) $(FLOW_ROUTE) flow/route_renew.tcl $(SDC_FILE) FORCE
 	$(call stage_inputs,$(DONT_USE_CELLS))
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_STAMPS)/global_route.sha

@@ -47,6 +47,7 @@ set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
 source [file dirname [info script]]/route_common.tcl
+source [file dirname [info script]]/route_renew.tcl
 
 # any overflow left stops the flow, with the congestion report and the database kept for the picture. The
 # router keeps its result with the overflow and lists each congested cell in the report, since an error
@@ -72,21 +73,24 @@ report_worst_slack -min
 # repair on the routed wire lengths, then the changed nets routed again. Hold is left to the repair on the
 # extracted wires: here it ran 40 minutes for 9 buffers against 1,221 endpoints (fifth pass). A full route
 # after the repair removed the overflow by detours of up to 8.7 mm on nets that span 0.3 mm (slew 17.9 ns),
-# so the changed nets are routed incrementally, and the few cells that the incremental route cannot clear
-# beside an SRAM (one, at the east edge of u_window_table, in the fifth pass) are left to the detailed router
+# so the changed nets are routed incrementally first. The incremental mode writes no congestion report, so
+# its congestion is also read from the router's warning (global_route_checked); guides through a congested
+# cell are refused by the detailed router (DRT-0352, seventh pass, trial B), so then every net is routed
+# again with 30 congestion iterations, and any overflow left stops the stage
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 20 -max_utilization 70
 global_connect
 detailed_placement
-reroute_global $out/reports/5_1_congestion_repair.rpt
+set congested [global_route_checked $out/reports/5_1_congestion_repair.rpt -end_incremental]
+puts "incremental global route after the repair: $congested congested cells"
+if {$congested} {
+  route $out/reports/5_1_congestion_full.rpt -congestion_iterations 30 -verbose
+  puts "full global route after the repair: 0 congested cells"
+}
 
-# antenna diodes, routed in place by the router's incremental mode
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-check_antennas
-global_connect
-check_placement -verbose
-
+# the stage's figures on the routed wires, taken before the antenna repair: after a long antenna repair the
+# global route was no longer loaded for the estimate (EST-0005, a clock stage trial on the sixth pass)
 estimate_parasitics -global_routing
 report_functional scan_en
 report_worst_slack -max
@@ -94,5 +98,11 @@ report_tns
 report_worst_slack -min
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# antenna diodes, routed in place by the router's incremental mode
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_antennas
+global_connect
+check_placement -verbose
 report_design_area
 write_db $out/5_1_grt.odb

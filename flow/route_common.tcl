@@ -68,17 +68,6 @@ proc unroute_changed {before} {
   return $changed
 }
 
-# global route of the unrouted nets, on the layers and margins that start_reroute set. The incremental route
-# cannot move the wires already in place, and at the global routing stage it once stopped on one congested
-# cell beside an SRAM; here the guides only lead the detailed router, whose own check then judges the wires,
-# so the congested cells are counted and left to it
-proc reroute_global {report} {
-  file delete -force $report
-  global_route -end_incremental -allow_congestion -congestion_report_file $report
-  set congested [report_count $report]
-  puts "incremental global route: $congested congested cells left to the detailed router"
-}
-
 # detailed route, then rounds of antenna diodes where long routes broke the antenna rule (one round left two
 # of 33 nets over the limit in the first pass); router violations stop the stage, with the database kept
 # apart as violations_db so that no later stage takes it for a clean route
