@@ -250,6 +250,21 @@ proc split_leaf {net x y name} {
   }
 }
 
+# a copy of a tree buffer on the same input net drives the group from its centre; named kind_index, its
+# net kind_net_index
+proc copy_buffer {driver group kind index} {
+  set copy [odb::dbInst_create $::block [$driver getMaster] ${kind}_$index]
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set copy_net [odb::dbNet_create $::block ${kind}_net_$index]
+  $copy_net setSigType CLOCK
+  [$copy findITerm X] connect $copy_net
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  place_at_centre $copy $group
+}
+
 # the tree builder's upper levels drove up to 16 buffers each (17 of them over the kit's fanout limit of 8 in
 # the fourth pass); its loads are halved until every group has at most 8, the buffer keeps the group nearest
 # it and a copy on the same input net drives each other group from its centre, so no level is added
@@ -282,16 +297,7 @@ proc copy_wide_buffers {} {
     }
     foreach group $groups {
       if {$group eq [lindex $nearest 1]} continue
-      set copy [odb::dbInst_create $::block [$driver getMaster] clock_buffer_copy_$::buffer_copies]
-      [$copy findITerm A] connect [[$driver findITerm A] getNet]
-      set copy_net [odb::dbNet_create $::block clock_buffer_copy_net_$::buffer_copies]
-      $copy_net setSigType CLOCK
-      [$copy findITerm X] connect $copy_net
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $copy_net
-      }
-      place_at_centre $copy $group
+      copy_buffer $driver $group clock_buffer_copy $::buffer_copies
       incr ::buffer_copies
       incr copied
     }
@@ -352,16 +358,7 @@ foreach net [$block getNets] {
   place_at_centre $driver [lindex $groups 0]
   incr far_moved
   foreach group [lrange $groups 1 end] {
-    set copy [odb::dbInst_create $block [$driver getMaster] clock_leaf_copy_$far_copies]
-    [$copy findITerm A] connect [[$driver findITerm A] getNet]
-    set copy_net [odb::dbNet_create $block clock_leaf_copy_net_$far_copies]
-    $copy_net setSigType CLOCK
-    [$copy findITerm X] connect $copy_net
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    place_at_centre $copy $group
+    copy_buffer $driver $group clock_leaf_copy $far_copies
     incr far_copies
   }
   puts "[$net getName]: [llength $groups] groups, driver at the centre of the first"
