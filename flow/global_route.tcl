@@ -76,14 +76,20 @@ report_worst_slack -min
 # so the changed nets are routed incrementally first. The incremental mode writes no congestion report, so
 # its congestion is also read from the router's warning (global_route_checked); guides through a congested
 # cell are refused by the detailed router (DRT-0352, seventh pass, trial B), so then every net is routed
-# again with 30 congestion iterations, and any overflow left stops the stage
+# again with 30 congestion iterations, and any overflow left stops the stage. The incremental reroute of
+# the tree with the far leaves split stopped on an edge usage of 65535 against 2,800 (GRT-0229, a count run
+# below zero in the router); the full route then stands in for it as well
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 20 -max_utilization 70
 global_connect
 detailed_placement
-set congested [global_route_checked $out/reports/5_1_congestion_repair.rpt -end_incremental]
-puts "incremental global route after the repair: $congested congested cells"
+if {[catch {global_route_checked $out/reports/5_1_congestion_repair.rpt -end_incremental} congested]} {
+  puts "incremental global route after the repair stopped: $congested"
+  set congested 1
+} else {
+  puts "incremental global route after the repair: $congested congested cells"
+}
 if {$congested} {
   route $out/reports/5_1_congestion_full.rpt -congestion_iterations 30 -verbose
   puts "full global route after the repair: 0 congested cells"

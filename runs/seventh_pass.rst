@@ -140,3 +140,45 @@ GDS and sign-off of trial C remain; the tree they leave as it is.
 Trial B's route repair was stopped when trial C started, so trial B has no
 repaired or signed-off figure; its clock stage, global route and routed
 databases are kept outside the repository for comparison.
+
+Rebuilt on the main line
+------------------------
+
+The build folder was lost with the machine, and the branch ``pass7`` with it;
+its clock trial C was written again into the main line's ``flow/cts.tcl``
+(commit f35be8f) from this record. From placement rebuilt from the committed
+files, the clock stage made 240 gate copies and read -0.98 / -16.81 ns setup
+and +0.03 ns hold, as trial C did, and ``make check_clock`` gave trial C's
+register insertion at slow (1.431 / 1.607 / 1.814 ns).
+
+The stage then gained a leaf step: a leaf whose farthest register lies over
+450 um from its driver gets the driver at its registers' centre, or, where the
+registers span over 450 um or straddle an SRAM, is split with copies of the
+driver on the same input net. On trial C's clock stage database the three
+leaves that slewed over 150 ps once routed had their farthest sink 801, 606
+and 476 um from the driver (a scratch script, not in the flow); the step
+moved 4 drivers and made 6 copies. Clock stage with it: -0.98 / -16.53 ns,
+hold +0.03 ns; ``make check_clock``::
+
+    clk_core slow registers  9230  insertion min 1.431 mean 1.607 max 1.814 ns  skew 0.383 ns
+    clk_core fast registers  9230  insertion min 0.670 mean 0.756 max 0.842 ns  skew 0.172 ns
+    clk_core slow sram lead over the register mean: average 0.297 ns, from 0.228 to 0.344 ns
+    clock skew check: passed
+    late-term leaf check: passed
+
+The global route stage's incremental reroute after its repair then stopped
+with ``[ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (214,
+14) usage=65535 limit=2800``. The stage now falls back to a full global route
+(30 congestion iterations) when the incremental reroute stops or leaves
+congestion; so run (8 threads) it read::
+
+    incremental global route after the repair stopped: GRT-0229
+    full global route after the repair: 0 congested cells
+    worst slack max -0.94
+    tns max -49.62
+    worst slack min -0.54
+    tns min -41.80
+
+with two pins over the slew limit (2.56 against 2.51 ns) for the route repair
+to mend. Detailed route, route repair, the closure and sizing rounds, GDS and
+sign-off of this flow were not run in that session.

@@ -94,6 +94,16 @@ names another run. "CI" is `.ci/run`. Records of the runs are in
 
 ## What is closed and what is open
 
+The flow on the main line has moved past the figures below: from commit
+f35be8f the clock stage builds the seventh pass's clock trial C (gate groups
+split where they straddle an SRAM, tree buffers every 400 um) and moves or
+splits leaves whose farthest register lies over 450 um from the driver, and
+the global route stage falls back to a full global route when its incremental
+reroute leaves congestion or stops (GRT-0229). That flow has been run through
+the global route stage only (runs/seventh_pass.rst, Rebuilt on the main line);
+its detailed route, repair rounds, GDS and sign-off are not run, so every
+routed figure in this README is still of the flow of b82f2a9.
+
 Closed:
 
 * Specification, interface, integration notes, floorplan and the design review
