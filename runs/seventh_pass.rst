@@ -180,5 +180,23 @@ congestion; so run (8 threads) it read::
     tns min -41.80
 
 with two pins over the slew limit (2.56 against 2.51 ns) for the route repair
-to mend. Detailed route, route repair, the closure and sizing rounds, GDS and
-sign-off of this flow were not run in that session.
+to mend.
+
+Detailed route (``make detail_route THREADS=8``, flow of e6f6464, about 2 h 30
+min with its three antenna rounds): 0 router violations; its extraction reads
+-2.36 / -128.03 ns setup and -0.28 / -2.30 ns hold (trial C -3.83 / -123.33
+and -0.30). ``make check_clock CLOCK_DB=build/ttes/5_route.odb``, on
+parasitics extracted from the routed wires::
+
+    clk_core slow registers  9230  insertion min 1.509 mean 1.748 max 1.964 ns  skew 0.455 ns
+    clk_core fast registers  9230  insertion min 0.643 mean 0.761 max 0.875 ns  skew 0.231 ns
+    clk_reg  slow registers    93  insertion min 0.438 mean 0.445 max 0.454 ns  skew 0.016 ns
+    clk_core slow sram lead over the register mean: average 0.295 ns, from 0.196 to 0.392 ns
+    clock skew check: passed
+    late-term leaf check: passed
+
+Clock-pin slew at typical on the stage's own typical extraction (a scratch
+script reading the typical Liberty alone and ``5_route_typ.spef``, not
+sign-off): 0 of 9,597 clock pins over 150 ps (trial C: 3, at most 226 ps; the
+sixth pass: 73, at most 340 ps). Sign-off's own extraction judges it after the
+repair rounds; the route repair, rounds, GDS and sign-off remain.
