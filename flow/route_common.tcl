@@ -32,9 +32,9 @@ proc net_shapes {} {
 }
 
 # the nets whose pins changed since before lose their wires, and one pin of each is connected again so that
-# the global router, started by start_reroute, takes the net as changed. The router reads the stored wires
-# into sram pins back as non-orthogonal segments (DRT-1010), so the nets of every macro pin are routed again
-# as well
+# the global router, started by start_reroute, takes the net as changed. Every other net keeps its wire, the
+# SRAM pins' nets too: routing all of them again in every round moved their loads after the sizing round had
+# read them, and two SRAM outputs read under 56 fF came out at 69.58 and 65.32 fF (sixth pass)
 proc unroute_changed {before} {
   set changed 0
   dict for {name pins} [net_shapes] {
@@ -51,6 +51,12 @@ proc unroute_changed {before} {
     }
     incr changed
   }
+  puts "$changed nets changed"
+  return $changed
+}
+
+# the wires of every net on a macro pin are destroyed; returns the count
+proc unroute_macro_nets {} {
   set macro_nets 0
   foreach inst [$::block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -64,8 +70,21 @@ proc unroute_changed {before} {
       }
     }
   }
-  puts "$changed nets changed, $macro_nets macro nets unrouted"
-  return $changed
+  return $macro_nets
+}
+
+# detailed route keeping the stored wires. An earlier router read the stored wires into SRAM pins back as
+# non-orthogonal segments (DRT-1010), so the rounds routed every macro net again; the router as installed read
+# the seventh pass's routed database back whole. Should it refuse them again, the macro nets lose their wires
+# and the route runs once more, which the log says
+proc detailed_route_kept {arguments} {
+  if {[catch {detailed_route {*}$arguments} message]} {
+    if {![string match *DRT-1010* $message]} {
+      error $message
+    }
+    puts "detailed route refused stored macro wires ($message): [unroute_macro_nets] macro nets routed again"
+    detailed_route {*}$arguments
+  }
 }
 
 # detailed route, then rounds of antenna diodes where long routes broke the antenna rule (one round left two
@@ -74,11 +93,11 @@ proc unroute_changed {before} {
 proc route_detailed {drc_report antenna_report violations_db rounds args} {
   set_routing_layers -signal Metal1-Metal5
   set arguments [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
-  detailed_route {*}$arguments
+  detailed_route_kept $arguments
   for {set round 0} {$round < $rounds && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp {*}$args
     global_connect
-    detailed_route {*}$arguments
+    detailed_route_kept $arguments
   }
   check_antennas -report_file $antenna_report
 

@@ -200,3 +200,19 @@ script reading the typical Liberty alone and ``5_route_typ.spef``, not
 sign-off): 0 of 9,597 clock pins over 150 ps (trial C: 3, at most 226 ps; the
 sixth pass: 73, at most 340 ps). Sign-off's own extraction judges it after the
 repair rounds; the route repair, rounds, GDS and sign-off remain.
+
+SRAM nets keep their wires
+--------------------------
+
+The rounds after detailed routing (route repair, closure round, sizing round,
+diode splits, ECO) destroyed the wire of every net on an SRAM pin
+(``unroute_changed``), because an earlier router had read those stored wires
+back as non-orthogonal segments (DRT-1010); the sizing round's two SRAM
+outputs over 64 fF came from that. A scratch session (not in the flow)
+opened a copy of this pass's ``5_route.odb``, routed globally in full, and
+started ``detailed_route`` with every stored wire in place: the router read
+the design and its 79,762 nets without DRT-1010 and went on to pin access.
+From the commit after cd11a66 the rounds keep those wires unless a net's pins
+changed; should the router stop on DRT-1010 again, the macro nets lose their
+wires and the route runs once more, and the log says so. The route repair was
+restarted on this change.
