@@ -378,6 +378,31 @@ placement.rst.
      - ``make check_clock`` passes on the routed wires (1.527 to 1.981 ns,
        mean 1.763; SRAMs 0.198 to 0.392 ns early); clock-pin slew over 150 ps
        on 3 pins (226 ps), flow's extraction
+   * - seventh pass, flow of 13d8e0a, detailed route (seventh_pass.rst,
+       Rebuilt again)
+     - 65c0d26
+     - detailed route, the stage's own extraction
+     - -2.36
+     - -128.03
+     - -0.28
+     - 0
+     - not run
+     -
+     - 12 threads, same figures as at 8; ``make check_clock`` passes on the
+       routed wires (1.509 to 1.964 ns, mean 1.748; SRAMs 0.196 to 0.392 ns
+       early); 0 clock pins over 150 ps at typical, flow's extraction
+   * - seventh pass, flow of 13d8e0a, route repair (seventh_pass.rst)
+     - 65c0d26
+     - route repair, its own extraction
+     - -2.62
+     - -41.83
+     - -0.07
+     - 0
+     - not run
+     -
+     - 3,764 nets changed, no DRT-1010 (SRAM nets kept their wires); 17
+       slew and 16 load misses for the closure round; 0 clock pins over
+       150 ps at typical (worst 89.3 ps), flow's extraction
    * - late-frame drop ECO on the sixth pass (eco.rst, signoff.csv)
      - 65c0d26 + ``eco/late_drop_rtl.patch``
      - GDS, ``signoff run signoff/ttes_eco.toml``: FAIL on slack, clocks,

@@ -216,3 +216,79 @@ From the commit after cd11a66 the rounds keep those wires unless a net's pins
 changed; should the router stop on DRT-1010 again, the macro nets lose their
 wires and the route runs once more, and the log says so. The route repair was
 restarted on this change.
+
+Rebuilt again, routed through the rounds
+----------------------------------------
+
+The build folder was lost with the machine once more, and the flow of
+13d8e0a was rebuilt from the committed files. Synthesis to the clock stage
+(``make cts THREADS=8``) took 19 minutes and reproduced the figures above
+exactly (-0.98 / -16.53 ns, hold +0.03 ns; 4 far leaves, 6 copies); the
+global route stage (``make global_route THREADS=8``, 15 minutes) again
+stopped its incremental reroute on GRT-0229 and routed in full to 0
+congested cells, -0.94 / -49.62 ns and hold -0.54 ns. From the detailed route
+on, the stages ran at 12 threads (``THREADS=12``). The detailed route took 1
+h 20 min (2 h 30 min at 8 threads) with three antenna rounds (56, 4 and 1
+violations) and 0 router violations, and its extraction gave the 8-thread
+run's figures to the last digit: -2.36 / -128.03 ns setup and -0.28 / -2.30
+ns hold. ``make check_clock CLOCK_DB=build/ttes/5_route.odb`` reads as
+above (registers 1.509 to 1.964 ns at slow, mean 1.748; SRAMs 0.196 to
+0.392 ns early; both checks pass).
+
+Worst setup paths of the detailed route's extraction (a scratch script
+reading ``5_route.odb`` and its three extractions, not in the flow), in
+five classes over the 60 worst endpoints:
+
+* ``u_window_bank.publish_entry[0]`` to ``loader_wdata[*]`` (22 of 60, the
+  worst -2.359 ns): the path passes weak cells driving long routed nets,
+  ``sg13g2_a21oi_1`` into 185 fF (1.976 ns), ``sg13g2_buf_2`` into 367 fF
+  (0.886 ns) and ``sg13g2_buf_4`` into 401 fF;
+* channel A's ``time_base`` to the window bank (``publish_pending``,
+  ``occupied``, ``cooldown``, ``window_open``) and to the dispatcher
+  (``schedule_addr``, ``slot_index``), 12 of 60, worst -1.691 ns;
+* ``u_clock_sync.step_taken`` to ``step_ns[38..47]``, 9 of 60, worst -1.451
+  ns;
+* ``u_buffer_manager.u_host_out.beat_user[2]`` to ``host_out_tdata`` and
+  the output stage's spare copies, 11 of 60, worst -1.381 ns;
+* ``command_addr[12]`` to ``command_rdata`` (the register read mux), 4 of
+  60, and channel C's CRC to ``pcf_valid`` and ``crc_good``, 2 of 60.
+
+The worst path of each class, read in full (same scratch session), has
+weak cells driving long routed nets: ``sg13g2_nand4_1`` into 132 fF (1.93
+ns) on the ``time_base`` path, ``sg13g2_buf_1`` into 326 fF and
+``sg13g2_and3_1`` into 330 fF on the ``step_ns`` path, ``sg13g2_a21oi_1``
+into 242 fF and ``sg13g2_buf_1`` into 309 fF on the host output path,
+``sg13g2_nand4_1`` into 156 fF (2.33 ns) on the register read mux, and
+``sg13g2_nand4_1`` into 93 fF (1.41 ns) on the CRC path. Every class shows
+the same fault as the sixth pass's (runs/sixth_pass.rst,
+Closure round): weak drivers on nets that the router took round an SRAM or
+across the die, over or near the 300 fF limit, which is what the route
+repair's load repair and the closure round's buffers beside slow drivers
+mend.
+
+Route repair (``make route_repair THREADS=12``, 1 h 30 min): its repair on
+the extraction reached -0.71 / -1.83 ns and hold +0.05 ns (345 buffers, 323
+hold buffers), 3,764 nets changed, full global route with 0 congested cells,
+detailed route with two antenna rounds and two diode-split rounds to 0 router
+violations; no DRT-1010, so every SRAM net that the repair did not touch
+kept its wire. Its own extraction of the written database::
+
+    every signal net with two or more pins has a wire
+    functional timing, scan_en and scan_mode held at 0
+    worst slack max -2.62
+    tns max -41.83
+    worst slack min -0.07
+    tns min -0.10
+
+with 17 pins over the slew limit (the worst 4.01 ns at ``_69691_/B``) and 16
+over a load limit (3 SRAM outputs at 70 to 80 fF, 13 nets at 300 to 320
+fF), for the closure round. Clock-pin slew at typical on its typical
+extraction (the scratch script above, not sign-off): 0 of 9,597 pins over 150
+ps, the worst 89.3 ps.
+
+``runs/clock_tree.png`` is the clock tree of this pass drawn from the
+detailed route's database by ``flow/clock_image.tcl`` and
+``flow/clock_image.py`` (the ``make clock_image`` scripts, pointed at
+``5_route.odb``): tree nets and buffers in red, leaf nets in light blue, leaf
+buffers in dark blue and clock gates in orange, over the SRAMs (grey) and
+the notch; the rounds after it leave the tree as it is.

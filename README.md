@@ -99,10 +99,16 @@ f35be8f the clock stage builds the seventh pass's clock trial C (gate groups
 split where they straddle an SRAM, tree buffers every 400 um) and moves or
 splits leaves whose farthest register lies over 450 um from the driver, and
 the global route stage falls back to a full global route when its incremental
-reroute leaves congestion or stops (GRT-0229). That flow has been run through
-the global route stage only (runs/seventh_pass.rst, Rebuilt on the main line);
-its detailed route, repair rounds, GDS and sign-off are not run, so every
-routed figure in this README is still of the flow of b82f2a9.
+reroute leaves congestion or stops (GRT-0229). That flow (with the repair rounds
+keeping the wires of SRAM nets, 13d8e0a) has been run through the detailed
+route and the route repair (runs/seventh_pass.rst, Rebuilt again, routed
+through the rounds): the routed tree passes `make check_clock` (registers
+1.509 to 1.964 ns at slow, SRAMs 0.196 to 0.392 ns early) and no clock pin
+slews over 150 ps at typical on the flow's own extraction (a scratch script,
+not sign-off); the route repair's extraction reads -2.62 ns setup and -0.07
+ns hold, for the closure and sizing rounds. Its later rounds, GDS and
+sign-off are not yet run, so every signed-off figure in this README is still
+of the flow of b82f2a9.
 
 Closed:
 
