@@ -403,6 +403,18 @@ placement.rst.
      - 3,764 nets changed, no DRT-1010 (SRAM nets kept their wires); 17
        slew and 16 load misses for the closure round; 0 clock pins over
        150 ps at typical (worst 89.3 ps), flow's extraction
+   * - seventh pass, flow of 13d8e0a, closure round (seventh_pass.rst)
+     - 65c0d26
+     - closure round, its own extraction
+     - -0.07
+     - -0.13
+     - +0.01
+     - 0
+     - not run
+     -
+     - 287 chained buffers removed, 407 buffers beside slow drivers, 6
+       beside SRAM outputs; one pin at 350 fF, no slew miss, no SRAM output
+       over 64 fF
    * - late-frame drop ECO on the sixth pass (eco.rst, signoff.csv)
      - 65c0d26 + ``eco/late_drop_rtl.patch``
      - GDS, ``signoff run signoff/ttes_eco.toml``: FAIL on slack, clocks,

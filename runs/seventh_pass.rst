@@ -292,3 +292,34 @@ detailed route's database by ``flow/clock_image.tcl`` and
 ``5_route.odb``): tree nets and buffers in red, leaf nets in light blue, leaf
 buffers in dark blue and clock gates in orange, over the SRAMs (grey) and
 the notch; the rounds after it leave the tree as it is.
+
+Closure round (``make close THREADS=12``, 2 h, flow of 13d8e0a) on the route
+repair's extraction::
+
+    worst slack max -2.62          (route repair's extraction)
+    287 chained buffers removed
+    407 buffers beside the drivers of slow nets
+    6 buffers beside SRAM outputs
+    worst slack max -0.08          (after the edits, new nets estimated)
+    worst slack min -0.33
+    [INFO RSZ-0051] Resized 49 instances: 49 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 22 hold buffers.
+    worst slack max 0.09
+    worst slack min 0.05
+    1137 nets changed
+    global route: 0 congested cells
+
+then a detailed route to 0 router violations, three antenna rounds and two
+diode-split rounds (29 nets split), no DRT-1010. Its own extraction::
+
+    every signal net with two or more pins has a wire
+    functional timing, scan_en and scan_mode held at 0
+    worst slack max -0.07
+    tns max -0.13
+    worst slack min 0.01
+    tns min 0.00
+
+with one pin over a load limit (``place29392/X``, 350 fF against 300) and
+none over the slew limit; no SRAM output is over 64 fF on this extraction
+(the sixth pass's closure round: -0.30 / -0.99 ns and, at sign-off, one pin at
+315.6 fF). The sizing round, GDS and sign-off follow.

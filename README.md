@@ -106,8 +106,9 @@ through the rounds): the routed tree passes `make check_clock` (registers
 1.509 to 1.964 ns at slow, SRAMs 0.196 to 0.392 ns early) and no clock pin
 slews over 150 ps at typical on the flow's own extraction (a scratch script,
 not sign-off); the route repair's extraction reads -2.62 ns setup and -0.07
-ns hold, for the closure and sizing rounds. Its later rounds, GDS and
-sign-off are not yet run, so every signed-off figure in this README is still
+ns hold, and the closure round's -0.07 ns setup and +0.01 ns hold with one
+pin over a load limit (350 fF) and no SRAM output over 64 fF. Its sizing
+round, GDS and sign-off are not yet run, so every signed-off figure in this README is still
 of the flow of b82f2a9.
 
 Closed:
