@@ -25,6 +25,11 @@ report_check_types -max_slew -max_capacitance -violators
 
 set before [net_shapes]
 set masters [instance_masters]
+# the global router's incremental mode is started before the sizing: without it, the first resize of the
+# seventh pass's sizing round stopped the round with a segmentation fault inside the router's net callback
+# (grt::GlobalRouter::addDirtyNet from dbInst::swapMaster and from dbITerm::disconnect in a pin swap). It is
+# ended, with what it routes discarded, before the full global route that routes the changed nets
+start_reroute
 size_and_hold
 report_functional
 puts "cells changed or added for their load on the extraction: [mend_loads 5_4_close 0.9 56.0 size]"
@@ -48,4 +53,7 @@ foreach inst [$block getInsts] {
 puts "$resized cells resized, $added cells added"
 
 legalize_changed $masters
+if {[catch {global_route -end_incremental} message]} {
+  puts "incremental global route ended: $message"
+}
 route_changed $before 5_5_size

@@ -323,3 +323,75 @@ with one pin over a load limit (``place29392/X``, 350 fF against 300) and
 none over the slew limit; no SRAM output is over 64 fF on this extraction
 (the sixth pass's closure round: -0.30 / -0.99 ns and, at sign-off, one pin at
 315.6 fF). The sizing round, GDS and sign-off follow.
+
+Sign-off's timing groups on the closure round
+---------------------------------------------
+
+To judge the new tree at sign-off before the sizing round, the closure
+round's database was finished and streamed outside the flow: a second
+checkout of 2127e8c (``git worktree``) whose build folder held a copy of
+``5_4_close.odb`` under the name that the finish stage reads, then
+``flow/finish.tcl`` and ``flow/gds.py`` as ``make gds`` runs them (3
+threads), and ``signoff run signoff/ttes.toml --only
+parasitics,slack,clocks,electrical -j 3`` in that checkout::
+
+    PASS  parasitics   3 of 3 items passed, 376 s
+    PASS  slack        39 of 39 items passed, 376 s
+    OPEN  electrical   15 of 19 items passed, 372 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place29392/X 347.5 fF (at most 300)
+    FAIL  clocks       16 of 17 items passed, 824 s
+            fail pending/*: nothing fails under the pending row ttes:clocks: remove the row
+    figures: period_ns=8.7 setup_slack_ns=0.17707 hold_slack_ns=0.014622
+
+Every clock item passes: clock-pin slew at most 88.651 ps at typical (0 of
+9,323 pins over 150 ps; the sixth pass's tree 340.49 ps on 71), port
+registers within 0.222 ns of the mean at slow (limit 0.5). Setup is met at
+every corner (+0.177 ns at slow, ``beat_user[2]`` to ``host_out_tdata[0]``),
+hold too (+0.070 ns at slow, +0.068 typical, +0.0146 fast on ``rx_c_valid``
+to channel C's ``in_valid``; the same in shift mode). No SRAM output is over
+its limit (the worst 43.93 fF at fast); the one miss is ``place29392/X``, a
+placement-repair buffer whose routed net reads 347.5 fF at slow and 310.7
+fF at typical, which the sizing round's load step is there to mend. The
+pending row ``ttes:clocks`` was removed on this result.
+
+.. list-table:: Stage by stage against sign-off (slow corner, functional mode)
+   :header-rows: 1
+
+   * - stage (flow of 13d8e0a)
+     - setup WNS / TNS (ns)
+     - hold WNS (ns)
+     - parasitics
+   * - clock stage
+     - -0.98 / -16.53
+     - +0.03
+     - placement estimates
+   * - global route stage, after repair
+     - -0.94 / -49.62
+     - -0.54
+     - global routing
+   * - detailed route
+     - -2.36 / -128.03
+     - -0.28
+     - flow's extraction
+   * - route repair
+     - -2.62 / -41.83
+     - -0.07
+     - flow's extraction
+   * - closure round
+     - -0.07 / -0.13
+     - +0.01
+     - flow's extraction
+   * - closure round, finished (sign-off)
+     - +0.177 / 0
+     - +0.0146 (fast)
+     - sign-off's extraction
+
+Sizing round: its first start stopped before any move with a segmentation
+fault inside the global router's net callback (``grt::GlobalRouter::addDirtyNet``
+from ``dbInst::swapMaster``, called by the setup repair's first resize; a
+start without pin swaps stopped the same way). The round now starts the
+router's incremental mode before its sizing and ends it before its full
+global route, which the other rounds do not need since they route globally
+in full after their edits; so started it sized and repaired hold without a
+fault and went on to route (20 cells resized for setup, 9 hold buffers, 9
+cells for their load, 189 nets changed).

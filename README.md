@@ -34,15 +34,17 @@ OPEN: 28 groups pass, DRC, LVS, routing, extraction, antennas, IR, gatesim,
 equivalence, mutants and slack among them, and only clocks and electrical are
 open, each on its pending row.
 
-The clock's misses come from clock-gate leaves whose registers stand above
-and below the SRAM row. Clock trials that split such groups are taken
-through routing on branch `pass7` (runs/seventh_pass.rst): trial B, routed,
-keeps every register but 26 within 0.30 ns of the mean and brings clock-pin
-slew to 235 ps on 60 pins; trial C also splits the small groups that still
-straddled an SRAM and, routed, passes the project's clock check on the
-extracted wires (registers 1.527 to 1.981 ns at slow, mean 1.763; SRAMs about
-0.3 ns early) with 3 clock pins over 150 ps (226 ps); its route repair and
-the rest are not yet run. Neither trial is in the flow.
+The clock's misses came from clock-gate leaves whose registers stand above
+and below the SRAM row. The flow's clock stage now splits such groups and
+moves or splits far leaves (from f35be8f; runs/seventh_pass.rst). Built by
+the flow of 13d8e0a through the closure round, then finished and streamed
+outside the flow (a second checkout whose build folder held the closure
+round's database) and judged by sign-off's timing groups, the seventh pass
+passes every clock item (clock-pin slew at most 88.651 ps at typical, port
+registers within 0.222 ns of the mean), setup (+0.177 ns at slow) and hold
+at every corner (+0.0146 ns at fast), with no SRAM output over its limit;
+one buffer output is over 300 fF (347.5 fF). Its sizing round, GDS in the
+flow, the whole sign-off run and the ECO on it are not yet run.
 
 The late-frame drop ECO is routed on the sixth pass's database before both
 rounds (runs/eco.rst) and was not rerun on them. The misses are listed below
@@ -86,6 +88,8 @@ names another run. "CI" is `.ci/run`. Records of the runs are in
 | DRC (kit's deck) | clean | clean | sixth pass | met |
 | clock insertion and skew | own bound: registers within 0.30 ns of the mean; SRAMs about 0.3 ns early | mean 1.705 ns at slow, registers 1.476 to 2.131 ns (the 13 late ones behind one clock-gate copy); SRAMs 0.087 to 0.541 ns early, 0.300 ns on average (`make check_clock` on the routed database) | sixth pass | open |
 | port-register skew | within 0.5 ns of the mean | 0.169 ns at slow | sixth pass | met |
+| clock-pin slew, seventh pass | 150 ps at typical | 88.651 ps, 0 of 9,323 pins over; port registers within 0.222 ns of the mean | closure round of the seventh pass (flow of 13d8e0a), sign-off's timing groups (runs/seventh_pass.rst) | met on the closure round |
+| setup and hold, seventh pass | as above | setup +0.177 ns at slow; hold +0.070 ns slow, +0.068 ns typical, +0.0146 ns fast | closure round of the seventh pass, sign-off's timing groups | met on the closure round |
 | clock-pin slew | 150 ps at typical | up to 328.59 ps on 64 of 9,323 pins; 340.49 ps on 71 after the closure and sizing rounds; 235 ps on 60 pins with clock trial B (the flow's extraction, not sign-off) | sixth pass; sizing round; trial B routed on branch `pass7` | open |
 | slew, capacitance, fanout | Liberty limits, 300 fF, 8 | 19 pins over slew and 20 over 300 fF at slow, 3 SRAM outputs over 64 fF at typical; after the closure round one pin at 315.6 fF; after the sizing round two SRAM outputs at 69.58 and 65.32 fF (its previous start: none over any limit) | sixth pass; closure round; sizing round (flow of b82f2a9) | open |
 | LVS, routing check and extraction | clean | clean: every net wired and extracted | sixth pass | met |
@@ -177,34 +181,19 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 
-* SRAM outputs and clock-pin slew. The sixth pass read -2.149 ns setup at
-  slow, 19 slew and 23 capacitance pins and 328.59 ps clock-pin slew at
-  typical; its worst nets join cells on either side of the SRAM row (y = 635
-  to 860 um), routed round an SRAM while the route repair estimated them
-  straight. The closure and sizing rounds mend setup, hold and loads on the
-  routed database (+0.252 ns, +0.045 ns), but two SRAM outputs end at 69.58
-  and 65.32 fF against 64: each round routes every macro net again
-  (DRT-1010), after its load step has read them. Clock-pin slew stays at
-  340.49 ps on 71 pins (20 leaves, 15 of them with registers on both sides
-  of the SRAM row); the closure round's leaf copies made setup and hold worse
-  and are off.
-* The clock's own bound (registers within 0.30 ns of the mean after routing):
-  1.481 to 2.159 ns at slow on the closure round, the late registers behind
-  one clock-gate copy whose registers straddle the SRAM row. Clock trial B
-  (branch `pass7`, runs/seventh_pass.rst), routed: 1.479 to 2.683 ns, every
-  register but the 26 behind two gate copies straddling `u_schedule_table`
-  within the bound, SRAMs 0.195 to 0.342 ns early. Trial C also splits
-  those small groups and, routed, passes the check (1.527 to 1.981 ns, mean
-  1.763) with 3 clock pins over 150 ps on three wide register-tree leaves;
-  it still needs its route repair, both rounds and sign-off. Neither is in
-  the flow.
-* The global route stage on the main line: its incremental reroute counts
-  congestion from a report that mode never writes (pending
-  global-route-count), it can stop after a long antenna repair (EST-0005,
-  seen on clock trial B), and congestion left by its incremental reroute
-  marks guides that the detailed router then refuses (DRT-0352, trial B).
-  All three are corrected on branch `pass7`, to enter the flow with its clock
-  stage, since any change there reruns a pass from global route.
+* Loads on the seventh pass (flow of 13d8e0a): on the closure round, judged
+  by sign-off's timing groups, one buffer output is over 300 fF
+  (`place29392/X`, 347.5 fF at slow); no SRAM output is over 64 fF now that
+  the rounds keep the SRAM nets' wires (pending ttes:electrical). Its
+  sizing round, whose load step takes such drivers, is not yet judged; the
+  sixth pass's sizing round (flow of b82f2a9) ended with two SRAM outputs at
+  69.58 and 65.32 fF, whose nets every round then routed again.
+* The seventh pass is not yet judged whole: its sizing round, the flow's
+  fill and GDS, the whole sign-off run and the project's own checks on its
+  final database (the clock skew script among them, pending
+  clock-skew-script, which still holds the sixth pass's figures) remain.
+  On the closure round, finished outside the flow, sign-off's clocks, slack
+  and parasitics groups pass (runs/seventh_pass.rst).
 * The ECO revision (runs/eco.rst), routed with the edit of b158968 on the
   sixth pass before the closure round: the base's setup, slew and clock-pin
   slew misses, and 480.7 fF on the output of channel A's window-closed
