@@ -386,6 +386,19 @@ pending row ``ttes:clocks`` was removed on this result.
      - +0.0146 (fast)
      - sign-off's extraction
 
+The project's clock check on that finished database (``make check_clock
+CLOCK_DB=build/ttes/6_final.odb`` in the second checkout, 3 threads)::
+
+    clk_core slow registers  9230  insertion min 1.517 mean 1.757 max 1.975 ns  skew 0.459 ns
+    clk_core fast registers  9230  insertion min 0.646 mean 0.765 max 0.878 ns  skew 0.232 ns
+    clk_reg  slow registers    93  insertion min 0.438 mean 0.445 max 0.454 ns  skew 0.016 ns
+    clk_core slow sram lead over the register mean: average 0.298 ns, from 0.209 to 0.388 ns
+    clock skew check: passed
+    late-term leaf check: passed
+
+so the pending row ``clock-skew-script`` (the sixth pass's tree) was removed
+as well; the sizing round leaves the tree as it is.
+
 Sizing round: its first start stopped before any move with a segmentation
 fault inside the global router's net callback (``grt::GlobalRouter::addDirtyNet``
 from ``dbInst::swapMaster``, called by the setup repair's first resize; a

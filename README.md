@@ -86,6 +86,7 @@ names another run. "CI" is `.ci/run`. Records of the runs are in
 | gate-level simulation | every run, 4 starts, both netlists | 16 of 16 items pass | sixth pass | met |
 | RTL check, equivalence | the final netlist matches the RTL; proved | pass | sixth pass | met |
 | DRC (kit's deck) | clean | clean | sixth pass | met |
+| clock insertion and skew, seventh pass | own bound: registers within 0.30 ns of the mean; SRAMs about 0.3 ns early | mean 1.757 ns at slow, registers 1.517 to 1.975 ns; SRAMs 0.209 to 0.388 ns early, 0.298 ns on average | closure round of the seventh pass, finished outside the flow, `make check_clock` | met on the closure round |
 | clock insertion and skew | own bound: registers within 0.30 ns of the mean; SRAMs about 0.3 ns early | mean 1.705 ns at slow, registers 1.476 to 2.131 ns (the 13 late ones behind one clock-gate copy); SRAMs 0.087 to 0.541 ns early, 0.300 ns on average (`make check_clock` on the routed database) | sixth pass | open |
 | port-register skew | within 0.5 ns of the mean | 0.169 ns at slow | sixth pass | met |
 | clock-pin slew, seventh pass | 150 ps at typical | 88.651 ps, 0 of 9,323 pins over; port registers within 0.222 ns of the mean | closure round of the seventh pass (flow of 13d8e0a), sign-off's timing groups (runs/seventh_pass.rst) | met on the closure round |
@@ -190,10 +191,10 @@ Open (each in `signoff/pending` with its figure):
   69.58 and 65.32 fF, whose nets every round then routed again.
 * The seventh pass is not yet judged whole: its sizing round, the flow's
   fill and GDS, the whole sign-off run and the project's own checks on its
-  final database (the clock skew script among them, pending
-  clock-skew-script, which still holds the sixth pass's figures) remain.
-  On the closure round, finished outside the flow, sign-off's clocks, slack
-  and parasitics groups pass (runs/seventh_pass.rst).
+  final database remain. On the closure round, finished outside the flow,
+  sign-off's clocks, slack and parasitics groups pass and so does the
+  project's clock check (`make check_clock`: registers 1.517 to 1.975 ns at
+  slow, mean 1.757; SRAMs 0.209 to 0.388 ns early), runs/seventh_pass.rst.
 * The ECO revision (runs/eco.rst), routed with the edit of b158968 on the
   sixth pass before the closure round: the base's setup, slew and clock-pin
   slew misses, and 480.7 fF on the output of channel A's window-closed
