@@ -415,6 +415,19 @@ placement.rst.
      - 287 chained buffers removed, 407 buffers beside slow drivers, 6
        beside SRAM outputs; one pin at 350 fF, no slew miss, no SRAM output
        over 64 fF
+   * - seventh pass, flow of 423a895, sizing round (seventh_pass.rst)
+     - 65c0d26
+     - GDS; sign-off's timing groups (parasitics, slack, clocks,
+       electrical)
+     - +0.258
+     - 0
+     - +0.0149 (fast)
+     - 0
+     - not run
+     -
+     - every timing group passes: no pin over a limit, clock-pin slew 90.1
+       ps at typical (0 pins over), port registers within 0.223 ns;
+       ``make check_clock`` passes; the whole sign-off run is not run
    * - late-frame drop ECO on the sixth pass (eco.rst, signoff.csv)
      - 65c0d26 + ``eco/late_drop_rtl.patch``
      - GDS, ``signoff run signoff/ttes_eco.toml``: FAIL on slack, clocks,

@@ -408,3 +408,47 @@ global route, which the other rounds do not need since they route globally
 in full after their edits; so started it sized and repaired hold without a
 fault and went on to route (20 cells resized for setup, 9 hold buffers, 9
 cells for their load, 189 nets changed).
+
+The sizing round (``make close_size THREADS=12``, 1 h 35 min with the
+failed start) then routed the changed nets (full global route, detailed
+route to 0 router violations, antenna and diode-split rounds), and its own
+extraction reads::
+
+    every signal net with two or more pins has a wire
+    functional timing, scan_en and scan_mode held at 0
+    worst slack max -0.04
+    tns max -0.06
+    worst slack min 0.04
+    tns min 0.00
+
+with no pin over a slew, load or fanout limit. ``make gds THREADS=12``
+followed (6 minutes).
+
+Sign-off's timing groups on the final database (``signoff run
+signoff/ttes.toml --only parasitics,slack,clocks,electrical -j 12 --out
+build/signoff/size7``, flow of 423a895)::
+
+    PASS  parasitics   3 of 3 items passed, 189 s
+    FAIL  electrical   19 of 20 items passed, 189 s
+            fail pending/*: nothing fails under the pending row ttes:electrical: remove the row
+    PASS  slack        39 of 39 items passed, 189 s
+    PASS  clocks       16 of 16 items passed, 382 s
+    figures: period_ns=8.7 setup_slack_ns=0.25776 hold_slack_ns=0.014946
+
+Setup +0.258 ns at slow (``u_rx_staging_c`` read data to the host output
+word, an SRAM read path), hold +0.116 ns slow, +0.091 ns typical, +0.0149
+ns fast (``rx_c_valid`` to channel C's ``in_valid``), the same in shift mode;
+no pin over a slew, load or fanout limit (the worst SRAM output 54.83 fF at
+slow); clock-pin slew at most 90.105 ps at typical, 0 of 9,323 pins over;
+port registers within 0.223 ns of the mean. The pending row
+``ttes:electrical`` was removed on this result: the electrical group's only
+failed item was that row. ``make check_clock
+CLOCK_DB=build/ttes/6_final.odb`` passes (registers 1.517 to 1.975 ns at
+slow, SRAMs 0.209 to 0.389 ns early). The worst setup path and the clock
+check are excerpted in runs/seventh_pass_excerpts.txt; runs/final.png is
+this database's layout (``make final_image``).
+
+Not run on this database: the whole sign-off run (``signoff run
+signoff/ttes.toml --record``: DRC, LVS, routing, antennas, IR, gatesim,
+equivalence, the rest), the project's scan shift, floorplan and SRAM-input
+checks, the hand-off views, and the late-frame drop ECO; they remain.

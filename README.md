@@ -36,15 +36,16 @@ open, each on its pending row.
 
 The clock's misses came from clock-gate leaves whose registers stand above
 and below the SRAM row. The flow's clock stage now splits such groups and
-moves or splits far leaves (from f35be8f; runs/seventh_pass.rst). Built by
-the flow of 13d8e0a through the closure round, then finished and streamed
-outside the flow (a second checkout whose build folder held the closure
-round's database) and judged by sign-off's timing groups, the seventh pass
-passes every clock item (clock-pin slew at most 88.651 ps at typical, port
-registers within 0.222 ns of the mean), setup (+0.177 ns at slow) and hold
-at every corner (+0.0146 ns at fast), with no SRAM output over its limit;
-one buffer output is over 300 fF (347.5 fF). Its sizing round, GDS in the
-flow, the whole sign-off run and the ECO on it are not yet run.
+moves or splits far leaves (from f35be8f), and the repair rounds keep the
+SRAM nets' wires (13d8e0a). Built by the flow of 423a895 to GDS (`make gds`,
+the seventh pass, runs/seventh_pass.rst) and judged by sign-off's timing
+groups (`signoff run signoff/ttes.toml --only
+parasitics,slack,clocks,electrical`), every group passes: setup +0.258 ns at
+slow, hold +0.0149 ns at fast, no pin over a slew, load or fanout limit,
+clock-pin slew at most 90.105 ps at typical, port registers within 0.223 ns
+of the mean; `make check_clock` passes on its final database. Its whole
+sign-off run, the project's other checks on it, its hand-off views and the
+ECO on it are not yet run, so it is not signed off.
 
 The late-frame drop ECO is routed on the sixth pass's database before both
 rounds (runs/eco.rst) and was not rerun on them. The misses are listed below
@@ -86,11 +87,12 @@ names another run. "CI" is `.ci/run`. Records of the runs are in
 | gate-level simulation | every run, 4 starts, both netlists | 16 of 16 items pass | sixth pass | met |
 | RTL check, equivalence | the final netlist matches the RTL; proved | pass | sixth pass | met |
 | DRC (kit's deck) | clean | clean | sixth pass | met |
-| clock insertion and skew, seventh pass | own bound: registers within 0.30 ns of the mean; SRAMs about 0.3 ns early | mean 1.757 ns at slow, registers 1.517 to 1.975 ns; SRAMs 0.209 to 0.388 ns early, 0.298 ns on average | closure round of the seventh pass, finished outside the flow, `make check_clock` | met on the closure round |
+| clock insertion and skew, seventh pass | own bound: registers within 0.30 ns of the mean; SRAMs about 0.3 ns early | mean 1.757 ns at slow, registers 1.517 to 1.975 ns; SRAMs 0.209 to 0.389 ns early, 0.298 ns on average | seventh pass, `make check_clock` on its final database | met |
 | clock insertion and skew | own bound: registers within 0.30 ns of the mean; SRAMs about 0.3 ns early | mean 1.705 ns at slow, registers 1.476 to 2.131 ns (the 13 late ones behind one clock-gate copy); SRAMs 0.087 to 0.541 ns early, 0.300 ns on average (`make check_clock` on the routed database) | sixth pass | open |
 | port-register skew | within 0.5 ns of the mean | 0.169 ns at slow | sixth pass | met |
-| clock-pin slew, seventh pass | 150 ps at typical | 88.651 ps, 0 of 9,323 pins over; port registers within 0.222 ns of the mean | closure round of the seventh pass (flow of 13d8e0a), sign-off's timing groups (runs/seventh_pass.rst) | met on the closure round |
-| setup and hold, seventh pass | as above | setup +0.177 ns at slow; hold +0.070 ns slow, +0.068 ns typical, +0.0146 ns fast | closure round of the seventh pass, sign-off's timing groups | met on the closure round |
+| clock-pin slew, seventh pass | 150 ps at typical | 90.105 ps, 0 of 9,323 pins over; port registers within 0.223 ns of the mean | seventh pass (flow of 423a895), sign-off's timing groups (runs/seventh_pass.rst) | met |
+| setup and hold, seventh pass | as above | setup +0.258 ns at slow; hold +0.116 ns slow, +0.091 ns typical, +0.0149 ns fast, both modes | seventh pass, sign-off's timing groups | met |
+| slew, capacitance, fanout, seventh pass | Liberty limits, 300 fF, 8 | no pin over any limit; worst SRAM output 54.83 fF at slow | seventh pass, sign-off's timing groups | met |
 | clock-pin slew | 150 ps at typical | up to 328.59 ps on 64 of 9,323 pins; 340.49 ps on 71 after the closure and sizing rounds; 235 ps on 60 pins with clock trial B (the flow's extraction, not sign-off) | sixth pass; sizing round; trial B routed on branch `pass7` | open |
 | slew, capacitance, fanout | Liberty limits, 300 fF, 8 | 19 pins over slew and 20 over 300 fF at slow, 3 SRAM outputs over 64 fF at typical; after the closure round one pin at 315.6 fF; after the sizing round two SRAM outputs at 69.58 and 65.32 fF (its previous start: none over any limit) | sixth pass; closure round; sizing round (flow of b82f2a9) | open |
 | LVS, routing check and extraction | clean | clean: every net wired and extracted | sixth pass | met |
@@ -99,22 +101,20 @@ names another run. "CI" is `.ci/run`. Records of the runs are in
 
 ## What is closed and what is open
 
-The flow on the main line has moved past the figures below: from commit
-f35be8f the clock stage builds the seventh pass's clock trial C (gate groups
-split where they straddle an SRAM, tree buffers every 400 um) and moves or
-splits leaves whose farthest register lies over 450 um from the driver, and
-the global route stage falls back to a full global route when its incremental
-reroute leaves congestion or stops (GRT-0229). That flow (with the repair rounds
-keeping the wires of SRAM nets, 13d8e0a) has been run through the detailed
-route and the route repair (runs/seventh_pass.rst, Rebuilt again, routed
-through the rounds): the routed tree passes `make check_clock` (registers
-1.509 to 1.964 ns at slow, SRAMs 0.196 to 0.392 ns early) and no clock pin
-slews over 150 ps at typical on the flow's own extraction (a scratch script,
-not sign-off); the route repair's extraction reads -2.62 ns setup and -0.07
-ns hold, and the closure round's -0.07 ns setup and +0.01 ns hold with one
-pin over a load limit (350 fF) and no SRAM output over 64 fF. Its sizing
-round, GDS and sign-off are not yet run, so every signed-off figure in this README is still
-of the flow of b82f2a9.
+The flow on the main line has moved past the release figures below: from
+commit f35be8f the clock stage builds the seventh pass's clock trial C (gate
+groups split where they straddle an SRAM, tree buffers every 400 um) and
+moves or splits leaves whose farthest register lies over 450 um from the
+driver; the global route stage falls back to a full global route when its
+incremental reroute leaves congestion or stops (GRT-0229); the repair rounds
+keep the wires of SRAM nets (13d8e0a); the sizing round starts the router's
+incremental mode before its sizing (423a895). That flow, run to GDS on the
+RTL of 65c0d26 (the seventh pass, runs/seventh_pass.rst), passes every
+timing group of sign-off (parasitics, slack, clocks, electrical: setup
++0.258 ns, hold +0.0149 ns, clock-pin slew 90.105 ps) and the project's clock
+check on its final database. The rows of the targets table marked "seventh
+pass" are its figures, from commit 423a895 (flow) and 9062cea's records; every
+other row is the release's, of the flow of b158968 or b82f2a9 as named.
 
 Closed:
 
@@ -182,19 +182,13 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 
-* Loads on the seventh pass (flow of 13d8e0a): on the closure round, judged
-  by sign-off's timing groups, one buffer output is over 300 fF
-  (`place29392/X`, 347.5 fF at slow); no SRAM output is over 64 fF now that
-  the rounds keep the SRAM nets' wires (pending ttes:electrical). Its
-  sizing round, whose load step takes such drivers, is not yet judged; the
-  sixth pass's sizing round (flow of b82f2a9) ended with two SRAM outputs at
-  69.58 and 65.32 fF, whose nets every round then routed again.
-* The seventh pass is not yet judged whole: its sizing round, the flow's
-  fill and GDS, the whole sign-off run and the project's own checks on its
-  final database remain. On the closure round, finished outside the flow,
-  sign-off's clocks, slack and parasitics groups pass and so does the
-  project's clock check (`make check_clock`: registers 1.517 to 1.975 ns at
-  slow, mean 1.757; SRAMs 0.209 to 0.388 ns early), runs/seventh_pass.rst.
+* The seventh pass (flow of 423a895) is not yet judged whole: every timing
+  group of sign-off passes on its final database and so does the project's
+  clock check, but its whole sign-off run (DRC, LVS, routing, antennas, IR,
+  gatesim, equivalence and the rest), the scan shift, floorplan and
+  SRAM-input checks, and its hand-off views are not run
+  (runs/seventh_pass.rst). The release figures above are still the sixth
+  pass's.
 * The ECO revision (runs/eco.rst), routed with the edit of b158968 on the
   sixth pass before the closure round: the base's setup, slew and clock-pin
   slew misses, and 480.7 fF on the output of channel A's window-closed
