@@ -448,7 +448,33 @@ slow, SRAMs 0.209 to 0.389 ns early). The worst setup path and the clock
 check are excerpted in runs/seventh_pass_excerpts.txt; runs/final.png is
 this database's layout (``make final_image``).
 
-Not run on this database: the whole sign-off run (``signoff run
-signoff/ttes.toml --record``: DRC, LVS, routing, antennas, IR, gatesim,
-equivalence, the rest), the project's scan shift, floorplan and SRAM-input
-checks, the hand-off views, and the late-frame drop ECO; they remain.
+Further groups on the same database (``signoff run signoff/ttes.toml --only
+size,structure,crossings,placement,macros,grid,antenna,corners,sdc,constrained,exceptions,power
+-j 8 --out build/signoff/size7_more``)::
+
+    PASS  size         2 of 2 items passed, 16 s
+    PASS  structure    7 of 7 items passed, 52 s
+    PASS  placement    3 of 3 items passed, 54 s
+    PASS  crossings    8 of 8 items passed, 90 s
+    PASS  antenna      1 of 1 items passed, 153 s
+    PASS  grid         7 of 7 items passed, 208 s
+    PASS  macros       15 of 15 items passed, 217 s
+    PASS  corners      12 of 12 items passed, 286 s
+    PASS  power        4 of 4 items passed, 360 s
+    PASS  exceptions   3 of 3 items passed, 634 s
+    PASS  constrained  19 of 19 items passed, 634 s
+    PASS  sdc          21 of 21 items passed, 635 s
+    figures: synth_cells=57404 die_area_um2=4.999e+06 core_area_um2=4.901e+06 cell_area_um2=1.3425e+06 power_mw=94.9 ...
+
+and the project's own checks: ``make scan_shift
+SCAN_DB=build/ttes/6_final.odb`` (SCAN SHIFT PASS, every chain flushed) and
+``make check_floorplan check_sram CHECK_DB=build/ttes/6_final.odb
+SCAN_CHAINS=8`` (floorplan check passed; 1,116 SRAM inputs, every one from a
+register without asynchronous reset or a tie cell).
+
+Not run on this database: the rest of the whole sign-off run (gatesim,
+equivalence, rtl, frozen, routing, IR, DRC, LVS, rebuilt, levels, goals,
+faults, record; about 1 h 40 min at ``-j 10`` on the sixth pass), which did
+not fit in the session after the flow, the hand-off views, the four-state
+reset check, and the late-frame drop ECO; they remain, and until the whole
+run reads SIGNOFF PASS the pass is not signed off.

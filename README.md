@@ -182,11 +182,13 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 
-* The seventh pass (flow of 423a895) is not yet judged whole: every timing
-  group of sign-off passes on its final database and so does the project's
-  clock check, but its whole sign-off run (DRC, LVS, routing, antennas, IR,
-  gatesim, equivalence and the rest), the scan shift, floorplan and
-  SRAM-input checks, and its hand-off views are not run
+* The seventh pass (flow of 423a895) is not yet judged whole: on its final
+  database sign-off's timing groups and twelve more (size, structure,
+  crossings, placement, macros, grid, antenna, corners, power, sdc,
+  constrained, exceptions) pass, and so do the project's clock, scan shift,
+  floorplan and SRAM-input checks; the rest of the whole run (gatesim,
+  equivalence, rtl, frozen, routing, IR, DRC, LVS and the record groups),
+  the four-state reset check and its hand-off views are not run
   (runs/seventh_pass.rst). The release figures above are still the sixth
   pass's.
 * The ECO revision (runs/eco.rst), routed with the edit of b158968 on the
