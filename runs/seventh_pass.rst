@@ -475,6 +475,8 @@ register without asynchronous reset or a tie cell).
 Not run on this database: the rest of the whole sign-off run (gatesim,
 equivalence, rtl, frozen, routing, IR, DRC, LVS, rebuilt, levels, goals,
 faults, record; about 1 h 40 min at ``-j 10`` on the sixth pass), which did
-not fit in the session after the flow, the hand-off views, the four-state
-reset check, and the late-frame drop ECO; they remain, and until the whole
+not fit in the session after the flow, the hand-off views and the
+late-frame drop ECO. The four-state reset check (``make xcheck``, which
+simulates the RTL with the kit's cell and SRAM models, not this database)
+passes on the tree; they remain, and until the whole
 run reads SIGNOFF PASS the pass is not signed off.

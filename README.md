@@ -187,8 +187,9 @@ Open (each in `signoff/pending` with its figure):
   crossings, placement, macros, grid, antenna, corners, power, sdc,
   constrained, exceptions) pass, and so do the project's clock, scan shift,
   floorplan and SRAM-input checks; the rest of the whole run (gatesim,
-  equivalence, rtl, frozen, routing, IR, DRC, LVS and the record groups),
-  the four-state reset check and its hand-off views are not run
+  equivalence, rtl, frozen, routing, IR, DRC, LVS and the record groups)
+  and its hand-off views are not run; the four-state reset check (`make
+  xcheck`, on the RTL) passes
   (runs/seventh_pass.rst). The release figures above are still the sixth
   pass's.
 * The ECO revision (runs/eco.rst), routed with the edit of b158968 on the
