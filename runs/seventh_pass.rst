@@ -472,9 +472,12 @@ SCAN_DB=build/ttes/6_final.odb`` (SCAN SHIFT PASS, every chain flushed) and
 SCAN_CHAINS=8`` (floorplan check passed; 1,116 SRAM inputs, every one from a
 register without asynchronous reset or a tie cell).
 
+``signoff run signoff/ttes.toml --only equiv,rtl,frozen -j 12 --out
+build/signoff/size7_eq``: equiv 6 of 6 items passed (39 s), rtl 6 of 6 (244
+s), frozen not applicable (the base freezes nothing).
+
 Not run on this database: the rest of the whole sign-off run (gatesim,
-equivalence, rtl, frozen, routing, IR, DRC, LVS, rebuilt, levels, goals,
-faults, record; about 1 h 40 min at ``-j 10`` on the sixth pass), which did
+routing, IR, DRC, LVS, rebuilt, levels, goals, faults, record; about 1 h 40 min at ``-j 10`` on the sixth pass), which did
 not fit in the session after the flow, the hand-off views and the
 late-frame drop ECO. The four-state reset check (``make xcheck``, which
 simulates the RTL with the kit's cell and SRAM models, not this database)

@@ -186,8 +186,9 @@ Open (each in `signoff/pending` with its figure):
   database sign-off's timing groups and twelve more (size, structure,
   crossings, placement, macros, grid, antenna, corners, power, sdc,
   constrained, exceptions) pass, and so do the project's clock, scan shift,
-  floorplan and SRAM-input checks; the rest of the whole run (gatesim,
-  equivalence, rtl, frozen, routing, IR, DRC, LVS and the record groups)
+  floorplan and SRAM-input checks, and sign-off's equiv and rtl groups; the
+  rest of the whole run (gatesim, routing, IR, DRC, LVS and the record
+  groups)
   and its hand-off views are not run; the four-state reset check (`make
   xcheck`, on the RTL) passes
   (runs/seventh_pass.rst). The release figures above are still the sixth
