@@ -427,7 +427,19 @@ placement.rst.
      -
      - every timing group passes: no pin over a limit, clock-pin slew 90.1
        ps at typical (0 pins over), port registers within 0.223 ns;
-       ``make check_clock`` passes; the whole sign-off run is not run
+       ``make check_clock`` passes
+   * - seventh pass, flow of 423a895, whole sign-off (seventh_pass.rst,
+       seventh_pass_signoff.txt, signoff.csv)
+     - 65c0d26
+     - GDS, ``signoff run signoff/ttes.toml --record``: SIGNOFF PASS
+     - +0.258
+     - 0
+     - +0.0149 (fast)
+     - 0
+     - clean (kit's deck)
+     - 1.342 + 1.133
+     - 30 groups pass, frozen, rebuilt, levels and record not applicable;
+       power 94.9 mW, IR drop 0.324% VDD and 0.259% VSS
    * - late-frame drop ECO on the sixth pass (eco.rst, signoff.csv)
      - 65c0d26 + ``eco/late_drop_rtl.patch``
      - GDS, ``signoff run signoff/ttes_eco.toml``: FAIL on slack, clocks,

@@ -1,5 +1,5 @@
-Seventh pass (branch ``pass7``, started)
-========================================
+Seventh pass
+============
 
 The seventh pass takes clock trial B (runs/sixth_pass.rst, Clock stage trials)
 through routing. It lives on branch ``pass7`` until it is judged, since its
@@ -385,6 +385,14 @@ pending row ``ttes:clocks`` was removed on this result.
      - +0.177 / 0
      - +0.0146 (fast)
      - sign-off's extraction
+   * - sizing round (flow of 423a895), final database
+     - -0.04 / -0.06
+     - +0.04
+     - flow's extraction
+   * - final database (sign-off's whole run)
+     - +0.258 / 0
+     - +0.0149 (fast)
+     - sign-off's extraction
 
 The project's clock check on that finished database (``make check_clock
 CLOCK_DB=build/ttes/6_final.odb`` in the second checkout, 3 threads)::
@@ -476,10 +484,56 @@ register without asynchronous reset or a tie cell).
 build/signoff/size7_eq``: equiv 6 of 6 items passed (39 s), rtl 6 of 6 (244
 s), frozen not applicable (the base freezes nothing).
 
-Not run on this database: the rest of the whole sign-off run (gatesim,
-routing, IR, DRC, LVS, rebuilt, levels, goals, faults, record; about 1 h 40 min at ``-j 10`` on the sixth pass), which did
-not fit in the session after the flow, the hand-off views and the
-late-frame drop ECO. The four-state reset check (``make xcheck``, which
-simulates the RTL with the kit's cell and SRAM models, not this database)
-passes on the tree; they remain, and until the whole
-run reads SIGNOFF PASS the pass is not signed off.
+The four-state reset check (``make xcheck``, which simulates the RTL with
+the kit's cell and SRAM models, not this database) passes on the tree.
+
+Whole sign-off run
+------------------
+
+The build folder survived into the next session with every stage's input
+checksum matching, so the final database above was judged whole as it
+stood. The base's hand-off abstract was written first (``make
+build/handoff/base/ttes.lef``), since the ``faults`` group damages a copy of
+it, and then ``signoff run signoff/ttes.toml --record -j 8`` (1 h 29 min;
+every printed line is in runs/seventh_pass_signoff.txt)::
+
+    PASS  slack        39 of 39 items passed, 713 s
+    PASS  routing      6 of 6 items passed, 1013 s
+    PASS  gatesim      16 of 16 items passed, 1070 s
+    PASS  ir           2 of 2 items passed, 1626 s
+    PASS  lvs          12 of 12 items passed, 1728 s
+    PASS  drc          3 of 3 items passed, 5153 s
+    PASS  faults       5 of 5 items passed, 159 s
+    figures: ... power_mw=94.9 period_ns=8.7 setup_slack_ns=0.25776 hold_slack_ns=0.014946 ...
+    SIGNOFF PASS ttes: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The figures of the timing groups are those of the partial runs above. The
+drop analysis reads 0.324% on VDD and 0.259% on VSS (limit 3%), fed at the
+assumed chip strap crossings only; DRC ran the kit's 862 KLayout rules
+with 0 markers, the SRAMs as black boxes and density not checked (the
+group's notes); LVS found 0 opens and 0 shorts; all 16 gate-level items
+pass (eight runs, four starts, both netlists); mutants 28 of 30 and 17 of
+20, the same five survivors as before. runs/signoff.csv holds its 17
+recorded figures. The base's hand-off views were then written from this
+database (``make handoff_views HANDOFF_BUILD=build/ttes
+HANDOFF_OUT=build/handoff/base HANDOFF_THREADS=1``; the abstract's pin
+check: 463 pins on 3 edges in the order of the table).
+
+Floorplan against the data flow, measured
+-----------------------------------------
+
+The floorplan finding asked for the transmit buffers to be moved or channel
+A's logic to be gathered if the worst paths, after the clock fix, pass
+through them. On the final database (the flow's extraction at slow, 200
+worst endpoints of every path group, one path each, 691 in all, a scratch
+script that walks each path's pins) 1 path passes through a transmit
+buffer (``u_tx_buffer_1`` read data to ``u_tx_engine.rc_word[25]``, +0.256
+ns on that extraction) and 44 through channel A's receive logic or its
+staging buffer, against 200 worst endpoints that are led by the local-time
+slew fan-out (57 of the 200 from ``correction_valid``), the host input's
+held words (34) and the clock synchronization. The worst paths of channel
+B (``g_rx[1]`` CRC, -0.042 ns on the flow's extraction) and channel A
+(+0.089 ns) are alike, and sign-off's slack group passes with +0.258 ns.
+The macros and regions were therefore left as they are; channel A's logic
+stays spread along the west strip and the south (doc/floorplan.rst), a
+weakness kept in the README, not a miss.

@@ -13,108 +13,69 @@ staging.
 
 ![routed layout](runs/final.png)
 
-The design is **not signed off**, and neither revision is. The base is the
-sixth routed pass (RTL of 65c0d26) with two rounds on its routed database:
-a closure round (`make close`, `flow/close.tcl`) that drives nets routed round
-an SRAM from a `sg13g2_buf_8` beside each weak driver and removes the setup
-repair's chains of single-fanout buffers, and a sizing round (`make
-close_size`, `flow/close_size.tcl`) that sizes gates on the closure round's
-extraction and gives each driver near its load limit, read on that
-extraction, the next drive strength (runs/sixth_pass.rst). Built by the flow
-of b82f2a9 and judged by sign-off's timing groups (`signoff run
-signoff/ttes.toml --only parasitics,slack,clocks,electrical`), it meets setup
-(+0.252 ns at slow, from -2.149 ns on the sixth pass and -0.160 ns after the
-closure round) and hold at every corner (+0.045 ns). Open: two SRAM outputs
-over their 64 fF limit (69.58 and 65.32 fF), whose nets every round routes
-again after the load step has read them, clock-pin slew (340.49 ps at typical
-on 71 pins, limit 150 ps) and the project's own clock bound, both from the
-sixth pass's clock tree, which the rounds leave as it is. Its whole sign-off run
-(`signoff run signoff/ttes.toml --record`, runs/signoff.csv) reads SIGNOFF
-OPEN: 28 groups pass, DRC, LVS, routing, extraction, antennas, IR, gatesim,
-equivalence, mutants and slack among them, and only clocks and electrical are
-open, each on its pending row.
+The base revision is **signed off**: its whole sign-off run (`signoff run
+signoff/ttes.toml --record`, runs/seventh_pass_signoff.txt, runs/signoff.csv)
+reads SIGNOFF PASS, 30 groups passed and four not applicable (frozen,
+rebuilt, levels, record). It is the seventh routed pass: the RTL of commit
+65c0d26 (the frozen RTL with its two later changes) built to GDS by the flow
+of commit 423a895 (`make gds`), which the later commits up to this README's
+keep unchanged (they add records only), judged by `signoff run` version
+1.6d. Setup +0.258 ns at slow, hold +0.0149 ns at fast, no pin over a slew,
+load or fanout limit, clock-pin slew at most 90.105 ps at typical, DRC, LVS,
+routing, extraction, antennas, IR drop, gate-level simulation, equivalence
+and the bench with its mutants and coverage all pass (runs/seventh_pass.rst).
+The project's own checks pass on its final database as well: clock skew and
+the window-closed leaves (`make check_clock`), scan shift, floorplan and
+SRAM inputs, and the four-state reset check on the RTL.
 
-The clock's misses came from clock-gate leaves whose registers stand above
-and below the SRAM row. The flow's clock stage now splits such groups and
-moves or splits far leaves (from f35be8f), and the repair rounds keep the
-SRAM nets' wires (13d8e0a). Built by the flow of 423a895 to GDS (`make gds`,
-the seventh pass, runs/seventh_pass.rst) and judged by sign-off's timing
-groups (`signoff run signoff/ttes.toml --only
-parasitics,slack,clocks,electrical`), every group passes: setup +0.258 ns at
-slow, hold +0.0149 ns at fast, no pin over a slew, load or fanout limit,
-clock-pin slew at most 90.105 ps at typical, port registers within 0.223 ns
-of the mean; `make check_clock` passes on its final database. Its whole
-sign-off run, the project's other checks on it, its hand-off views and the
-ECO on it are not yet run, so it is not signed off.
-
-The late-frame drop ECO is routed on the sixth pass's database before both
-rounds (runs/eco.rst) and was not rerun on them. The misses are listed below
-and in `signoff/pending`.
+The late-frame drop revision (the ECO) was routed on the sixth pass's
+database (runs/eco.rst) and is not signed off; its figures below are from
+that run, and it was not yet judged on the seventh pass. The misses are
+listed below and in `signoff/pending`.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Both revisions are routed to GDS,
-judged whole by the sign-off command, and handed off with every view of
-`make handoff`; **neither is signed off**. The base (sixth routed pass) misses
-setup by 2.149 ns, the slew, capacitance and clock-pin slew limits and the
-project's own clock bound; the late-frame drop revision adds to those one
-capacitance miss of its own edit (480.7 fF) and ends at -2.3625 ns. Why, and
-what each miss comes from, is in `signoff/pending`, runs/sixth_pass.rst and
-runs/eco.rst. The figures below were built by the flow, ECO and constraint
-files of commit b158968, which the tagged commit keeps unchanged (it adds
-records, the SRAM-input check's pass through delay cells and a fault entry);
-`signoff run` was the command's version 1.6d.
+The 1.0 release's README is that of commit 798c521: both revisions of the
+sixth routed pass (flow of b158968) to GDS, judged whole and handed off,
+neither signed off (setup -2.149 ns on the base, -2.3625 ns on the ECO,
+with slew, capacitance and clock-pin slew misses). The base of this README
+replaces it.
 
 ## Targets and results
 
-Figures come from the RTL of commit 65c0d26 (the frozen RTL with two changes
-after the freeze) and the flow of commit b158968, built by `make gds` and
-judged by `signoff run signoff/ttes.toml` (sixth routed pass), unless the row
+Figures come from the seventh pass's whole sign-off run (RTL of 65c0d26,
+flow of 423a895, `signoff run signoff/ttes.toml --record`), unless the row
 names another run. "CI" is `.ci/run`. Records of the runs are in
 [runs/](runs/).
 
 | target | required | measured | run | state |
 | --- | --- | --- | --- | --- |
-| core clock, setup at slow 1.08 V 125 C | 8.70 ns, 0.26 ns uncertainty, 5% OCV | -2.149 ns (12 of 19,258 endpoints, -15.65 ns); after the closure round -0.160 ns (3 endpoints); after the sizing round +0.252 ns | sixth pass; closure round (flow of 09c6845); sizing round (flow of b82f2a9), sign-off's timing groups | met |
-| hold, every corner | 0.05 ns uncertainty | +0.079 ns slow, +0.071 ns typical, +0.048 ns fast, both modes; +0.044 ns worst after the closure round; +0.045 ns after the sizing round (its previous start, 6e9b09f: -0.024 ns at fast on one endpoint) | sixth pass; closure round; sizing round (flow of b82f2a9), timing groups | met |
-| register-port clock and crossings | 40 ns, asynchronous | crossings, constraints and exceptions pass in both modes | sixth pass | met |
-| receive throughput | at least 3678 Mb/s per channel | 3678.2 Mb/s | bench `workload`, CI | met in RTL simulation |
-| transmit latency, slot to first word | at most 6 cycles, spread 0 | 5 cycles, spread 0 | bench `workload`, CI | met in RTL simulation |
-| utilization at RTL freeze | 52% | 51.9% on the L-shaped core of the 2645 x 1890 um die | CI | met |
-| global route | no overflow | 0 overflow | sixth pass | met |
-| size | about 32,000 cells (ceiling 64,000) | 57,404 synthesized cells at `RX_WINDOWS` 8 | sixth pass | above the estimate, within the ceiling |
-| static IR drop | 3% per rail | 0.256% VSS, 0.274% VDD, fed only at the assumed strap crossings (595 VSS and 599 VDD points); power 88.73 mW | sixth pass | met |
-| gate-level simulation | every run, 4 starts, both netlists | 16 of 16 items pass | sixth pass | met |
-| RTL check, equivalence | the final netlist matches the RTL; proved | pass | sixth pass | met |
-| DRC (kit's deck) | clean | clean | sixth pass | met |
-| clock insertion and skew, seventh pass | own bound: registers within 0.30 ns of the mean; SRAMs about 0.3 ns early | mean 1.757 ns at slow, registers 1.517 to 1.975 ns; SRAMs 0.209 to 0.389 ns early, 0.298 ns on average | seventh pass, `make check_clock` on its final database | met |
-| clock insertion and skew | own bound: registers within 0.30 ns of the mean; SRAMs about 0.3 ns early | mean 1.705 ns at slow, registers 1.476 to 2.131 ns (the 13 late ones behind one clock-gate copy); SRAMs 0.087 to 0.541 ns early, 0.300 ns on average (`make check_clock` on the routed database) | sixth pass | open |
-| port-register skew | within 0.5 ns of the mean | 0.169 ns at slow | sixth pass | met |
-| clock-pin slew, seventh pass | 150 ps at typical | 90.105 ps, 0 of 9,323 pins over; port registers within 0.223 ns of the mean | seventh pass (flow of 423a895), sign-off's timing groups (runs/seventh_pass.rst) | met |
-| setup and hold, seventh pass | as above | setup +0.258 ns at slow; hold +0.116 ns slow, +0.091 ns typical, +0.0149 ns fast, both modes | seventh pass, sign-off's timing groups | met |
-| slew, capacitance, fanout, seventh pass | Liberty limits, 300 fF, 8 | no pin over any limit; worst SRAM output 54.83 fF at slow | seventh pass, sign-off's timing groups | met |
-| clock-pin slew | 150 ps at typical | up to 328.59 ps on 64 of 9,323 pins; 340.49 ps on 71 after the closure and sizing rounds; 235 ps on 60 pins with clock trial B (the flow's extraction, not sign-off) | sixth pass; sizing round; trial B routed on branch `pass7` | open |
-| slew, capacitance, fanout | Liberty limits, 300 fF, 8 | 19 pins over slew and 20 over 300 fF at slow, 3 SRAM outputs over 64 fF at typical; after the closure round one pin at 315.6 fF; after the sizing round two SRAM outputs at 69.58 and 65.32 fF (its previous start: none over any limit) | sixth pass; closure round; sizing round (flow of b82f2a9) | open |
-| LVS, routing check and extraction | clean | clean: every net wired and extracted | sixth pass | met |
-| antennas, router check | clean | pass | sixth pass | met |
-| late-frame drop ECO | at most 300 cells added or moved, frozen ports, pins, outline and tree; the base's targets | 69 cells added or moved (sign-off's count), frozen checks, macro places, DRC, LVS, gatesim and IR pass; setup -2.3625 ns at slow (the base's paths), hold +0.051 ns; 27 slew and 22 capacitance pins, the worst 480.7 fF on channel A's window-closed register output (the edit's unbuffered 662 um net); clock-pin slew 328.16 ps | ECO on the sixth pass, `signoff run signoff/ttes_eco.toml` (runs/eco.rst) | open |
+| core clock, setup at slow 1.08 V 125 C | 8.70 ns, 0.26 ns uncertainty, 5% OCV | +0.258 ns (worst: `u_rx_staging_c` read data to the host output word) | seventh pass | met |
+| hold, every corner | 0.05 ns uncertainty | +0.116 ns slow, +0.091 ns typical, +0.0149 ns fast, both modes | seventh pass, timing groups (runs/seventh_pass.rst) | met |
+| register-port clock and crossings | 40 ns, asynchronous | crossings, constraints and exceptions pass in both modes | seventh pass | met |
+| receive throughput | at least 3678 Mb/s per channel | 3678.2 Mb/s | bench `workload`, seventh pass and CI | met in RTL simulation |
+| transmit latency, slot to first word | at most 6 cycles, spread 0 | 5 cycles, spread 0 | bench `workload`, seventh pass and CI | met in RTL simulation |
+| utilization at RTL freeze | 52% | 51.9% on the L-shaped core of the 2645 x 1890 um die (die 4.999 mm2) | CI; seventh pass goals | met |
+| global route | no overflow | 0 overflow | seventh pass | met |
+| size | about 32,000 cells (ceiling 64,000) | 57,404 synthesized cells at `RX_WINDOWS` 8 | seventh pass | above the estimate, within the ceiling |
+| static IR drop | 3% per rail | 0.324% VDD, 0.259% VSS, fed only at the assumed strap crossings (599 VDD and 595 VSS points); power 94.9 mW at typical | seventh pass | met |
+| gate-level simulation | every run, 4 starts, both netlists | 16 of 16 items pass | seventh pass | met |
+| RTL check, equivalence | the final netlist matches the RTL; proved | pass | seventh pass | met |
+| DRC (kit's deck) | clean | 0 markers of 862 rules; SRAMs as black boxes, density not checked | seventh pass | met |
+| LVS, routing check and extraction | clean | 0 opens, 0 shorts; every net wired and extracted | seventh pass | met |
+| antennas, router check | clean | pass | seventh pass | met |
+| slew, capacitance, fanout | Liberty limits, 300 fF, 8 | no pin over any limit; worst SRAM output 54.83 fF at slow | seventh pass | met |
+| clock-pin slew | 150 ps at typical | 90.105 ps, 0 of 9,323 pins over | seventh pass | met |
+| port-register skew | within 0.5 ns of the mean | 0.223 ns | seventh pass | met |
+| clock insertion and skew | own bound: registers within 0.30 ns of the mean; SRAMs about 0.3 ns early | mean 1.757 ns at slow, registers 1.517 to 1.975 ns; SRAMs 0.209 to 0.389 ns early, 0.298 ns on average | seventh pass, `make check_clock` on its final database | met |
+| late-frame drop ECO | at most 300 cells added or moved, frozen ports, pins, outline and tree; the base's targets | on the sixth pass: 69 cells added or moved (sign-off's count), frozen checks, macro places, DRC, LVS, gatesim and IR pass; setup -2.3625 ns at slow (the sixth pass's base paths), hold +0.051 ns; 27 slew and 22 capacitance pins, the worst 480.7 fF on channel A's window-closed register output; clock-pin slew 328.16 ps | ECO on the sixth pass, `signoff run signoff/ttes_eco.toml` (runs/eco.rst) | open |
 
 ## What is closed and what is open
 
-The flow on the main line has moved past the release figures below: from
-commit f35be8f the clock stage builds the seventh pass's clock trial C (gate
-groups split where they straddle an SRAM, tree buffers every 400 um) and
-moves or splits leaves whose farthest register lies over 450 um from the
-driver; the global route stage falls back to a full global route when its
-incremental reroute leaves congestion or stops (GRT-0229); the repair rounds
-keep the wires of SRAM nets (13d8e0a); the sizing round starts the router's
-incremental mode before its sizing (423a895). That flow, run to GDS on the
-RTL of 65c0d26 (the seventh pass, runs/seventh_pass.rst), passes every
-timing group of sign-off (parasitics, slack, clocks, electrical: setup
-+0.258 ns, hold +0.0149 ns, clock-pin slew 90.105 ps) and the project's clock
-check on its final database. The rows of the targets table marked "seventh
-pass" are its figures, from commit 423a895 (flow) and 9062cea's records; every
-other row is the release's, of the flow of b158968 or b82f2a9 as named.
+The figures of the sixth pass and of the 1.0 release are kept in
+runs/sixth_pass.rst and runs/eco.rst; the clock, route repair and closure
+changes that took the base from there to sign-off are in
+runs/seventh_pass.rst.
 
 Closed:
 
@@ -131,17 +92,17 @@ Closed:
   two change no port in any run (a register loaded only in idle cycles, and a
   valid flag that the first clock edge in reset clears).
 * All 64 gate-level runs (eight runs, four starts, both netlists) pass on the
-  routed netlists from the first pass on (sign-off's gatesim, sixth pass), since
-  the bench judges outputs only after reset.
+  routed netlists from the first pass on (sign-off's gatesim, seventh pass),
+  since the bench judges outputs only after reset.
 * Scan: eight chains stitched by location, seven on `clk_core` and one on
   `clk_reg`; the scan shift simulation (`make scan_shift`) flushes every chain
   of the routed netlist at 25 MHz.
-* Clock tree with a buffer every 800 um, clock gates copied beside their
-  registers, tree buffers copied down to 8 loads, trunk nets at double spacing
-  on Metal3 to Metal5, the SRAM branch about 0.3 ns early, and free leaves
-  beside each window-closed register (doc/floorplan.rst, Clock trees;
-  `make check_clock`, which passes on the sixth pass's clock stage and fails
-  after routing, above).
+* Clock tree with a buffer every 400 um, clock gates copied beside their
+  registers and their groups split where they straddle an SRAM, far leaves
+  moved or split, tree buffers copied down to 8 loads, trunk nets at double
+  spacing on Metal3 to Metal5, the SRAM branch about 0.3 ns early, and free
+  leaves beside each window-closed register (doc/floorplan.rst, Clock trees;
+  `make check_clock` passes on the seventh pass's final database).
 * Global route without overflow, detailed route on Metal1 to Metal5 with no
   router violation, antenna repair, a route repair stage on the extracted
   database that routes globally in full after its repair and stops on any net
@@ -152,9 +113,7 @@ Closed:
   close_size`: sizing and pin swaps on the extraction, drivers near their
   load limit on the extraction one size up, SRAM outputs near theirs
   buffered), fill without decap cells, and the GDS with pins on the label
-  layer. Setup, hold, slew, LVS, routing check, extraction,
-  DRC, antennas and IR drop pass at sign-off (sizing round, timing groups;
-  the whole run of its previous start in runs/sixth_pass.rst).
+  layer. The seventh pass of this flow reads SIGNOFF PASS (above).
 * Sign-off configuration: crossings of the register handshake and both resets,
   scan as inserted, the drop analysis fed only at the assumed chip strap
   crossings (integration notes).
@@ -162,12 +121,12 @@ Closed:
   (`eco/late_drop_rtl.patch`), its bench patch with the drop cases
   (`eco/late_drop_bench.patch`, all nine runs pass on the patched RTL and the
   drop cases fail on the base RTL), a hand-written gate edit that places on the
-  routed base (`make eco`; its routing is open, above), and its own sign-off
+  routed base (`make eco`; its result is open, below), and its own sign-off
   configuration (`signoff/ttes_eco.toml`) with the frozen ports, pins, outline
   and clock tree and the 300-cell goal. The revision's status bits are
   `EVENT[10:8]`, present in the base and held at 0 there, so it adds no
   flip-flop.
-* Hand-off views (`make handoff`), built for the base's sixth pass: GDS, LEF abstract with
+* Hand-off views (`make handoff`), built for the base's seventh pass: GDS, LEF abstract with
   the L outline and the pin order of the integration notes (held by `make
   check_lef_pins`), Liberty models at slow, typical and fast, each written in
   a session of its own, netlists with and without supplies, SPEF and the SDC
@@ -182,17 +141,6 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 
-* The seventh pass (flow of 423a895) is not yet judged whole: on its final
-  database sign-off's timing groups and twelve more (size, structure,
-  crossings, placement, macros, grid, antenna, corners, power, sdc,
-  constrained, exceptions) pass, and so do the project's clock, scan shift,
-  floorplan and SRAM-input checks, and sign-off's equiv and rtl groups; the
-  rest of the whole run (gatesim, routing, IR, DRC, LVS and the record
-  groups)
-  and its hand-off views are not run; the four-state reset check (`make
-  xcheck`, on the RTL) passes
-  (runs/seventh_pass.rst). The release figures above are still the sixth
-  pass's.
 * The ECO revision (runs/eco.rst), routed with the edit of b158968 on the
   sixth pass before the closure round: the base's setup, slew and clock-pin
   slew misses, and 480.7 fF on the output of channel A's window-closed
@@ -209,8 +157,20 @@ Open (each in `signoff/pending` with its figure):
   in the list closed at least 4 x `RX_WINDOWS` + 16 cycles before a window
   opens, and a cluster cycle of at least 8 x `WINDOW_COUNT` cycles. A window
   loaded late sets `EVENT.window_late_load`.
-* Channel A's logic is not gathered under its staging buffer (no region
-  guides).
+
+Weaknesses that fail no check, listed so that they are not lost:
+
+* Channel A's logic is spread along the west strip and the south instead of
+  under its staging buffer, and the transmit buffers stand away from the host
+  input and the transmit ports (doc/floorplan.rst); no region guides are
+  built. On the seventh pass's final database 1 of 691 worst paths (200 per
+  path group, the flow's extraction) passes through a transmit buffer and 44
+  through channel A, none among the worst five, and setup is met, so the
+  macros were left in place (runs/seventh_pass.rst, Floorplan against the
+  data flow, measured).
+* The flow's own extraction reads about 0.3 ns worse than sign-off's on the
+  final database (-0.04 ns against +0.258 ns), so the flow's closing rounds
+  stop on a pessimistic figure (runs/seventh_pass.rst, the table "Stage by stage against sign-off").
 
 The flat-timing comparison of a hierarchy has nothing to compare on this flat
 design and is not written.
