@@ -40,8 +40,8 @@ ci:
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb --out build/signoff/ci-early
 
 # both revisions to GDS, their hand-off views, the whole sign-off run of each, and the project's own checks
-# on each routed database
-signoff: gds eco_gds
+# on each routed database; the ECO's sign-off also reads its synthesized netlist and its patched bench
+signoff: gds eco_gds eco_synth eco_tb
 	$(MAKE) handoff
 	$(SIGNOFF) run $(CONFIG)
 	$(SIGNOFF) run signoff/ttes_eco.toml

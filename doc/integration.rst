@@ -159,9 +159,10 @@ time and need no relation to either clock; each is released through a
 synchronizer inside the block.
 
 The models give these insertion delays from the clock port to the register
-clock pins, and these pin loads (base revision, sixth routed pass, views from
-``make handoff``; ``make handoff_figures`` prints them). Every net of that pass
-has a wire and extracts whole (runs/sixth_pass.rst):
+clock pins, and these pin loads (base revision, seventh routed pass, the
+revision that reads SIGNOFF PASS; views from ``make handoff``, printed by
+``make handoff_figures``). Every net of that pass has a wire and extracts
+whole (runs/seventh_pass.rst):
 
 .. list-table::
    :header-rows: 1
@@ -171,32 +172,29 @@ has a wire and extracts whole (runs/sixth_pass.rst):
      - ``clk_reg`` insertion, min to max (ns)
      - ``clk_core`` / ``clk_reg`` pin load (fF)
    * - slow, 1.08 V 125 C
-     - 0.97 to 1.98
-     - 0.26 to 0.29
-     - 85.6 / 78.3
+     - 1.19 to 1.83
+     - 0.26 to 0.30
+     - 86.5 / 83.0
    * - typical, 1.20 V 25 C
-     - 0.62 to 1.32
+     - 0.76 to 1.22
      - 0.17 to 0.20
-     - 79.5 / 76.1
+     - 80.3 / 80.2
    * - fast, 1.32 V -40 C
-     - 0.41 to 0.90
+     - 0.51 to 0.87
      - 0.12 to 0.15
-     - 68.0 / 70.8
+     - 68.6 / 74.1
 
 The late-frame drop revision's views (``build/handoff/eco/``, from its run on
-the sixth pass) give the same figures to within 1 ps, since the ECO keeps the
-base's clock tree and ports. The views of the closure round on the sixth pass
-(``make handoff_views HANDOFF_OUT=build/handoff/close``, no clock step) keep
-the tree and differ by at most 26 ps in insertion (slow ``clk_core`` 0.97 to
-2.01 ns) and 1.1 fF in pin load (86.7 / 78.3 fF at slow, 80.5 / 76.1 at
-typical, 68.8 / 70.9 at fast); its abstract passes the pin check.
+the seventh pass) give the same figures to within 1 ps, since the ECO keeps
+the base's clock tree and ports; its abstract passes the pin check. The
+earlier (sixth) pass's tree spread ``clk_core`` over 0.97 to 1.98 ns at slow,
+from one clock-gate copy whose registers lay on both sides of the SRAM row
+(runs/sixth_pass.rst); the seventh pass's clock stage splits such groups.
 
-The spread of ``clk_core`` comes mostly from one clock-gate copy whose
-registers lie on both sides of the SRAM row (runs/sixth_pass.rst). Input pin
-loads at the slow corner are 2.4 to 71.0 fF on the channel receive ports, up to
-30.2 fF on the host input stream (the unread ``host_in_tuser[15:11]`` load
-nothing), 4.1 to 48.8 fF on the register port, 3.0 to 84.4 fF on the scan ports
-and 5.5 to 10.9 fF on the resets.
+Input pin loads at the slow corner are 2.4 to 85.2 fF on the channel receive
+ports, up to 20.5 fF on the host input stream (the unread
+``host_in_tuser[15:11]`` load nothing), 4.2 to 58.5 fF on the register port,
+3.1 to 85.1 fF on the scan ports and 5.7 to 10.8 fF on the resets.
 
 Scan
 ----

@@ -208,3 +208,100 @@ build folder, stopped once routing began)::
 With one buffer beside the register alone, the longest new output was 1,113.2
 um (that buffer to the staging write gate), hence the second. It was not
 routed or judged: the figures above this section are the edit of b158968.
+
+Run on the seventh pass
+-----------------------
+
+The ECO with the edit of 25eddc5 on a copy of the seventh pass's final
+database, the base that reads SIGNOFF PASS (``make eco_gds ECO_THREADS=6
+ECO_BASE=/var/cache/snap/6_final_7.odb``, the copy being the same file as
+``build/ttes/6_final.odb``), 1 h 10 min. From its log::
+
+    eco diodes renamed to close gaps in their names: 3
+    eco base nets without a wire, made again for the router: 0
+    eco cells added: 72
+    eco cells moved: 0
+    eco longest new output: 662.3 um
+    eco nets changed: 183
+    global route: 0 congested cells
+    router violations: 0
+    g_rx\[0\].u_rx_port.descriptor_valid: 1 diodes out, 4 of 8 sinks behind diode_split_55
+    router violations: 0
+    every signal net with two or more pins has a wire
+
+On its own extraction (functional view, slow): setup -0.04 / -0.05 ns
+(the base's final database reads -0.04 / -0.06 ns on the same extraction),
+hold +0.04 ns, the edited staging write-pointer registers +0.51 ns setup and
++0.18 ns hold, and no pin over a slew, load or fanout limit. The 662.3 um
+is the longest distance from a new cell to one of its loads, the midway
+buffer's; ``late_term`` now drives a ``sg13g2_buf_8`` beside it.
+
+The project's own checks on the revision: ``make check_eco_macros`` (8
+macros keep their base places and orientations), ``make check_clock
+CLOCK_DB=build/eco/6_final.odb`` (registers 1.517 to 1.975 ns around 1.757
+ns at slow, as on the base; clock skew check and late-term leaf check
+passed), ``make scan_shift SCAN_DB=build/eco/6_final.odb
+SCAN_BUILD=build/scansim_eco`` (SCAN SHIFT PASS) and the hand-off views
+(``make handoff_views HANDOFF_BUILD=build/eco HANDOFF_OUT=build/handoff/eco``;
+463 pins on 3 edges in the order of the table; the models within 1 ps of the
+base's) all pass.
+
+Sign-off of the revision on the seventh pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first ``signoff run signoff/ttes_eco.toml --record -j 12`` on that database
+reported every group it reached as passing except slack, clocks and
+electrical, each of which failed only on its stale pending row ("nothing
+fails under the pending row ttes_eco:...: remove the row"). It was stopped
+before DRC, the three ``ttes_eco`` rows were removed, and the run was
+started again on the same database (1 h 20 min; every printed line is in
+runs/eco_signoff.txt)::
+
+    PASS  electrical   20 of 20 items passed
+    PASS  slack        40 of 40 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  frozen       5 of 5 items passed, 620 s
+    PASS  drc          3 of 3 items passed, 4791 s
+    PASS  goals        6 of 6 items passed, 0 s
+    figures: ... power_mw=94.919 period_ns=8.7 setup_slack_ns=0.25359 hold_slack_ns=0.019456 ... eco_cells=75
+    SIGNOFF PASS ttes_eco: 31 passed; not applicable: rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, seventh pass
+     - ECO revision on it
+   * - setup at slow
+     - +0.258 ns
+     - +0.2536 ns (``u_rx_staging_c`` read data to the host output word, the base's path)
+   * - hold (slow / typical / fast)
+     - +0.116 / +0.091 / +0.0149 ns
+     - +0.115 / +0.091 / +0.0195 ns
+   * - slew, capacitance, fanout
+     - no pin over
+     - no pin over; worst SRAM output 54.83 fF at slow
+   * - clock-pin slew at typical; port registers at slow
+     - 90.105 ps; 0.223 ns
+     - 90.105 ps; 0.223 ns
+   * - cells added or moved (sign-off's count)
+     -
+     - 75 of at most 300 (the edit's log: 72 added, 0 moved)
+   * - frozen ports, pins, pin order, outline, clock tree
+     -
+     - 0 changes each
+   * - IR drop VDD / VSS; power at typical
+     - 0.324% / 0.259%; 94.9 mW
+     - 0.324% / 0.259%; 94.92 mW
+   * - wire
+     - 5,738,490 um
+     - 5,756,630 um
+
+Every other group passes as on the base: DRC (kit's deck, SRAMs as black
+boxes, density not checked), LVS, routing, parasitics, gatesim (16 of 16 on
+the patched bench), equiv, rtl, bench, coverage, mutants, crossings,
+constrained, exceptions, sdc, corners, antenna, grid, macros, placement,
+structure, size and faults. runs/signoff.csv holds its 18 recorded figures
+in the ``ttes_eco`` rows. The edit's 480.7 fF fault of the sixth pass's run
+is gone: ``late_term`` drives a ``sg13g2_buf_8`` beside it, and no pin of
+the revision is over a load limit.

@@ -452,3 +452,15 @@ placement.rst.
      - 1.306 + 1.133
      - frozen checks pass; 69 cells added or moved by sign-off's count; 480.7 fF
        on the edit's unbuffered late-term net of channel A
+   * - late-frame drop ECO on the seventh pass (eco.rst, eco_signoff.txt,
+       signoff.csv)
+     - 65c0d26 + ``eco/late_drop_rtl.patch``
+     - GDS, ``signoff run signoff/ttes_eco.toml --record``: SIGNOFF PASS
+     - +0.2536
+     - 0
+     - +0.0195 (fast)
+     - 0
+     - clean (kit's deck)
+     - 1.344 + 1.133
+     - 31 groups pass; 75 cells added or moved, frozen ports, pins, outline
+       and tree unchanged, no pin over a limit

@@ -13,7 +13,7 @@ staging.
 
 ![routed layout](runs/final.png)
 
-The base revision is **signed off**: its whole sign-off run (`signoff run
+Both revisions are **signed off**. The base's whole sign-off run (`signoff run
 signoff/ttes.toml --record`, runs/seventh_pass_signoff.txt, runs/signoff.csv)
 reads SIGNOFF PASS, 30 groups passed and four not applicable (frozen,
 rebuilt, levels, record). It is the seventh routed pass: the RTL of commit
@@ -28,18 +28,24 @@ The project's own checks pass on its final database as well: clock skew and
 the window-closed leaves (`make check_clock`), scan shift, floorplan and
 SRAM inputs, and the four-state reset check on the RTL.
 
-The late-frame drop revision (the ECO) was routed on the sixth pass's
-database (runs/eco.rst) and is not signed off; its figures below are from
-that run, and it was not yet judged on the seventh pass. The misses are
-listed below and in `signoff/pending`.
+The late-frame drop revision (the ECO: `eco/late_drop_rtl.patch` and its
+gate edit, `make eco_gds`) is routed on that base's final database, and its
+whole sign-off run (`signoff run signoff/ttes_eco.toml --record`,
+runs/eco_signoff.txt, runs/signoff.csv) reads SIGNOFF PASS as well, 31
+groups passed: 75 cells added or moved (at most 300), ports, pins, pin
+order, outline and clock tree unchanged, setup +0.2536 ns, hold +0.0195 ns,
+no pin over a limit (runs/eco.rst, Run on the seventh pass). Its project
+checks (macro places, clock, scan shift) pass, and both revisions' hand-off
+views were written (`make handoff_views` for each, the two steps of `make
+handoff`), each abstract passing its pin check. What is still open is listed below.
 
 ## Release 1.0
 
 The 1.0 release's README is that of commit 798c521: both revisions of the
 sixth routed pass (flow of b158968) to GDS, judged whole and handed off,
 neither signed off (setup -2.149 ns on the base, -2.3625 ns on the ECO,
-with slew, capacitance and clock-pin slew misses). The base of this README
-replaces it.
+with slew, capacitance and clock-pin slew misses). The two revisions of
+this README replace it.
 
 ## Targets and results
 
@@ -68,7 +74,7 @@ names another run. "CI" is `.ci/run`. Records of the runs are in
 | clock-pin slew | 150 ps at typical | 90.105 ps, 0 of 9,323 pins over | seventh pass | met |
 | port-register skew | within 0.5 ns of the mean | 0.223 ns | seventh pass | met |
 | clock insertion and skew | own bound: registers within 0.30 ns of the mean; SRAMs about 0.3 ns early | mean 1.757 ns at slow, registers 1.517 to 1.975 ns; SRAMs 0.209 to 0.389 ns early, 0.298 ns on average | seventh pass, `make check_clock` on its final database | met |
-| late-frame drop ECO | at most 300 cells added or moved, frozen ports, pins, outline and tree; the base's targets | on the sixth pass: 69 cells added or moved (sign-off's count), frozen checks, macro places, DRC, LVS, gatesim and IR pass; setup -2.3625 ns at slow (the sixth pass's base paths), hold +0.051 ns; 27 slew and 22 capacitance pins, the worst 480.7 fF on channel A's window-closed register output; clock-pin slew 328.16 ps | ECO on the sixth pass, `signoff run signoff/ttes_eco.toml` (runs/eco.rst) | open |
+| late-frame drop ECO | at most 300 cells added or moved, frozen ports, pins, outline and tree; the base's targets | 75 cells added or moved (sign-off's count), 0 changes to ports, pins, pin order, outline and tree; setup +0.2536 ns, hold +0.115 / +0.091 / +0.0195 ns; no slew, load or fanout miss; clock-pin slew 90.105 ps; DRC, LVS, gatesim, IR (0.324%) pass; macro places, clock and scan shift checks pass | ECO on the seventh pass, `signoff run signoff/ttes_eco.toml --record` (runs/eco.rst, runs/eco_signoff.txt) | met |
 
 ## What is closed and what is open
 
@@ -121,7 +127,7 @@ Closed:
   (`eco/late_drop_rtl.patch`), its bench patch with the drop cases
   (`eco/late_drop_bench.patch`, all nine runs pass on the patched RTL and the
   drop cases fail on the base RTL), a hand-written gate edit that places on the
-  routed base (`make eco`; its result is open, below), and its own sign-off
+  routed base (`make eco`; signed off, above), and its own sign-off
   configuration (`signoff/ttes_eco.toml`) with the frozen ports, pins, outline
   and clock tree and the 300-cell goal. The revision's status bits are
   `EVENT[10:8]`, present in the base and held at 0 there, so it adds no
@@ -141,16 +147,6 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 
-* The ECO revision (runs/eco.rst), routed with the edit of b158968 on the
-  sixth pass before the closure round: the base's setup, slew and clock-pin
-  slew misses, and 480.7 fF on the output of channel A's window-closed
-  register, whose new loads that edit reached over 662 um through fanout
-  buffers only (pending ttes_eco:electrical). The edit now hangs those loads on
-  a `sg13g2_buf_8` beside the register and reaches channel A's staging write
-  register, 1.1 mm away across the SRAM row, through a second one midway
-  (commit 25eddc5); on the sixth pass it placed 72 cells and moved none, but it
-  was not routed or judged, and the ECO was not rerun on the closure or
-  sizing round.
 * The review's row S4 (windows loaded late when many change at once) is open.
   Schedules must keep the interface document's load rule: no more than
   `RX_WINDOWS` windows open at once, the window `RX_WINDOWS` + 2 places earlier
@@ -187,8 +183,8 @@ Debian's `rumur`.
 | --- | --- |
 | `.ci/run` | the test command: model self-test, then `make ci` |
 | `make ci` | testbench, coverage and mutants through sign-off, the four-state reset check, the flow through placement, the floorplan, SRAM-input and feed-point checks and `signoff --early`; about 15 minutes on 8 threads |
-| `make gds` | the whole flow into `build/ttes/`: synthesis, floorplan, pins, macros, scan flip-flops, power grid, placement, scan stitching, clock tree, global and detailed route, repair on the routed design, fill, GDS; about 7 to 8 hours on 8 threads (fifth pass: clock stage 5 min, global route 28 min, detailed route 1 h 52 min; sixth pass: route repair about 3 h, most of it in its detailed routes and antenna rounds) |
-| `make signoff` | both revisions to GDS (`make gds`, `make eco_gds`), their hand-off views, the whole sign-off run of `signoff/ttes.toml` and `signoff/ttes_eco.toml`, and the project's own checks on each routed database |
+| `make gds` | the whole flow into `build/ttes/`: synthesis, floorplan, pins, macros, scan flip-flops, power grid, placement, scan stitching, clock tree, global and detailed route, repair on the routed design, fill, GDS; about 7 hours (seventh pass: synthesis to clock tree 19 min and global route 15 min at `THREADS=8`; at `THREADS=12` detailed route 1 h 20 min, route repair 1 h 30 min, closure round 2 h, sizing round 45 min, GDS 6 min; the detailed route gave the same figures at 8 and 12 threads) |
+| `make signoff` | both revisions to GDS (`make gds`, `make eco_gds`), their hand-off views, the whole sign-off run of `signoff/ttes.toml` and `signoff/ttes_eco.toml`, and the project's own checks on each routed database; after the flow, about 1 h 30 min for each whole run and 1 h 10 min for the ECO |
 | `make eco`, `make eco_gds` | the late-frame drop revision into `build/eco/`: the patched RTL copy and its synthesis, the gate edit on the routed base, incremental route, fill, GDS |
 | `make handoff` | hand-off views of both revisions into `build/handoff/base/` and `build/handoff/eco/` |
 | `make check`, `make check_clock`, `make scan_shift` | floorplan and scan targets; clock skew, insertion and the window-closed leaves; scan shift simulation |
