@@ -154,6 +154,16 @@ Open (each in `signoff/pending` with its figure):
   opens, and a cluster cycle of at least 8 x `WINDOW_COUNT` cycles. A window
   loaded late sets `EVENT.window_late_load`.
 
+Not run: `make signoff` as one command. Its parts were run one by one on
+the same files: the flow from an empty build folder (`make gds`, stage by
+stage at the thread counts above), the ECO (`make eco_gds ECO_THREADS=6` on
+a copy of the base's final database), both whole sign-off runs, the hand-off
+views and the project's checks. Its recipe lacked the ECO's synthesized
+netlist and patched bench, which the ECO's sign-off reads (they were built
+by `make eco_synth eco_tb` for the run above); `make signoff` now builds
+them first. `signoff run --release` was not run on either
+revision.
+
 Weaknesses that fail no check, listed so that they are not lost:
 
 * Channel A's logic is spread along the west strip and the south instead of
