@@ -537,3 +537,14 @@ B (``g_rx[1]`` CRC, -0.042 ns on the flow's extraction) and channel A
 The macros and regions were therefore left as they are; channel A's logic
 stays spread along the west strip and the south (doc/floorplan.rst), a
 weakness kept in the README, not a miss.
+
+Release bars
+------------
+
+``signoff run signoff/ttes.toml --release -j 8 --out
+build/signoff/release_base`` and ``signoff run signoff/ttes_eco.toml
+--release -j 6 --out build/signoff/release_eco``, side by side on the same
+two final databases (38 min; runs/release_signoff.txt): SIGNOFF PASS on
+both, 31 groups on the base (frozen, rebuilt, levels not applicable) and 32
+on the ECO (rebuilt, levels not applicable); the record group compares the
+figures with runs/signoff.csv (19 and 20 items, all pass).

@@ -26,7 +26,8 @@ routing, extraction, antennas, IR drop, gate-level simulation, equivalence
 and the bench with its mutants and coverage all pass (runs/seventh_pass.rst).
 The project's own checks pass on its final database as well: clock skew and
 the window-closed leaves (`make check_clock`), scan shift, floorplan and
-SRAM inputs, and the four-state reset check on the RTL.
+SRAM inputs, and the four-state reset check on the RTL. Both revisions also pass
+sign-off's release bars (`signoff run --release`, runs/release_signoff.txt).
 
 The late-frame drop revision (the ECO: `eco/late_drop_rtl.patch` and its
 gate edit, `make eco_gds`) is routed on that base's final database, and its
@@ -156,13 +157,15 @@ Open (each in `signoff/pending` with its figure):
 
 Not run: `make signoff` as one command. Its parts were run one by one on
 the same files: the flow from an empty build folder (`make gds`, stage by
-stage at the thread counts above), the ECO (`make eco_gds ECO_THREADS=6` on
+stage at the thread counts named under Building), the ECO (`make eco_gds ECO_THREADS=6` on
 a copy of the base's final database), both whole sign-off runs, the hand-off
 views and the project's checks. Its recipe lacked the ECO's synthesized
 netlist and patched bench, which the ECO's sign-off reads (they were built
 by `make eco_synth eco_tb` for the run above); `make signoff` now builds
-them first. `signoff run --release` was not run on either
-revision.
+them first. The release bars
+(`signoff run --release`, which also compares the figures with
+runs/signoff.csv) pass on both revisions: SIGNOFF PASS, 31 groups on the
+base and 32 on the ECO (runs/release_signoff.txt).
 
 Weaknesses that fail no check, listed so that they are not lost:
 
