@@ -10,7 +10,7 @@ include handoff.mk
 include eco/eco.mk
 include eco/eco_bench.mk
 
-.PHONY: all bench early check check_sram ci signoff
+.PHONY: all bench early check check_sram check_reset_view ci signoff
 
 .DEFAULT_GOAL := place
 
@@ -25,17 +25,20 @@ early: $(FLOW_BUILD)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $< --out build/signoff/early
 
 # floorplan and scan targets, and registers at the sram inputs
-check: check_floorplan check_sram
+check: check_floorplan check_sram check_reset_view
 
 check_sram:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_sram_inputs.tcl
+
+check_reset_view:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_reset_view.tcl
 
 # what every landing runs; the floorplan check needs legal placement, since global placement leaves cells in the halos
 ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
 	$(MAKE) xcheck
 	$(MAKE) place
-	$(MAKE) check_floorplan check_sram CHECK_DB=$(FLOW_BUILD)/3_place.odb
+	$(MAKE) check_floorplan check_sram check_reset_view CHECK_DB=$(FLOW_BUILD)/3_place.odb
 	$(MAKE) check_power_sources
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb --out build/signoff/ci-early
 
@@ -49,6 +52,7 @@ signoff: gds eco_gds eco_synth eco_tb
 	$(MAKE) check_clock CLOCK_DB=$(ECO_BUILD)/6_final.odb
 	$(MAKE) scan_shift SCAN_DB=$(FLOW_BUILD)/6_final.odb
 	$(MAKE) scan_shift SCAN_DB=$(ECO_BUILD)/6_final.odb SCAN_BUILD=build/scansim_eco
-	$(MAKE) check_floorplan check_sram CHECK_DB=$(FLOW_BUILD)/6_final.odb SCAN_CHAINS=8
+	$(MAKE) check_floorplan check_sram check_reset_view CHECK_DB=$(FLOW_BUILD)/6_final.odb SCAN_CHAINS=8
 	$(MAKE) check_eco_macros
+	$(MAKE) check_reset_view CHECK_DB=$(ECO_BUILD)/6_final.odb
 	$(MAKE) xcheck

@@ -3,7 +3,8 @@ Design review
 
 Rows R1 to R13 are the findings of the first review of the plan against the
 requirements, rows S1 to S6 those of a second one, each worked through as a
-concrete case. Each row gives the failing case,
+concrete case. Rows D1 to D4 are faults that failing cases showed on the
+laid-out design, and rows S7 to S17 the findings of a review of their fixes. Each row gives the failing case,
 its severity, the fix now in the specification and the test or run that covers
 it.
 
@@ -159,10 +160,9 @@ it.
        two are loaded ahead and the rest arrive 31 cycles or more late, so
        frames in them are rejected.
      - medium
-     - Not fixed. The interface document gives the load guarantee as a schedule
-       rule and the block reports a late load in ``EVENT.window_late_load``.
-       Acceptance from the table at the frame's end, as suggested, is open.
-     - open, listed in signoff/pending
+     - The bank holds 2 x ``RX_WINDOWS`` entries, so the windows that open next
+       are loaded while as many others are open (row D4).
+     - bench run ``windows``, case W9
    * - S5
      - With one link, loading the second window ahead overwrites the close time
        of the first in the link row, so a frame after the first window is not
@@ -194,4 +194,127 @@ it.
      - low
      - The same rule, and windows of at least 32 cycles.
      - Murphi messages model
-
+   * - D1
+     - Link 3 rate-constrained, skew 200 ns: frame F ends on C in cycle 4906
+       and on A (113 ns later) in 4919, and G follows F on C, ending in 4922.
+       Decisions go in slot order behind link row reads, so G is decided
+       before F's copy on A, which then differs from the record by 235 ns and
+       is delivered a second time.
+     - high
+     - Decisions are issued in the order of their requests, which is end
+       order, with ties in channel order (age bits in the arbiter).
+     - bench run ``errors``, cases E13 to E15; Murphi pipeline model
+   * - D2
+     - A 1518-byte rate-constrained frame (line time 12304 ns) behind a
+       schedule of 12000 ns never fits before a slot; it holds the queue, and
+       with eight frames behind it ``host_in`` refuses every first beat.
+     - high
+     - A head released through two passes of the walk over the last slot
+       without starting is dropped and sets ``EVENT.rc_length_error``.
+     - bench run ``transmit``, case T9
+   * - D3
+     - ``rst_core_n`` falls inside the setup window of the ``clk_reg`` edge at
+       which the acknowledge is taken; the asynchronously cleared core-ready
+       term is data to the phase, ``reg_ack`` and ``reg_rdata``, which can load
+       from different values (a hung port, a double execution or a torn read).
+     - high
+     - The term reaches the handshake's data only through a two-flop
+       ``clk_reg`` synchronizer; the request level is cleared by it as a reset.
+     - bench run ``core_reset``, case C8 (passes on the old RTL too, since a
+       two-state simulation cannot show the race); ``make check_reset_view``
+       on the placed and final databases, with the sign-off fault
+       ``reset_view_as_data``; the crossing's reason in the sign-off
+       configuration
+   * - D4
+     - The row S4 case with ``RX_WINDOWS`` 8: links 0 to 7 open at 1000 ns
+       for 3000 ns and links 8 to 15 at 4000 ns. Frames of links 15 to 12 ten
+       and 27 cycles after 4000 ns are counted out of window, or late.
+     - medium
+     - 2 x ``RX_WINDOWS`` bank entries; the load rule no longer restricts
+       windows that open while others close.
+     - bench run ``windows``, case W9
+   * - S7
+     - With 16 entries, windows of the cycle after next are loaded; after a
+       clear of ``schedule_enable`` and a restart one cluster cycle later with a
+       shifted ``SCHED_START``, a stale window of link 0 overlaps its new one.
+     - medium
+     - A clear of ``schedule_enable`` drops the windows loaded but not yet
+       open; a restart waits only for the open ones.
+     - bench run ``windows``, case W10
+   * - S8
+     - Windows of 300 ns in groups of eight, 300 ns apart, never have more than
+       eight open, but the load rule forbids two such groups, and four fail
+       (the loader needs two shared slots, eight cycles, a window).
+     - medium
+     - Not fixed. The loader's rate is a limit of the design that the
+       requirements do not name; the load rule (at most ``RX_WINDOWS``
+       openings in 16 x ``RX_WINDOWS`` cycles) is sufficient, not necessary.
+     - listed in the interface document's load rule
+   * - S9
+     - The specification still gave ``RX_WINDOWS`` + 2 entries, and eight more
+       entries raise the utilization above the 52% that fixed the outline.
+     - medium
+     - Specification updated (units, bank, sizing, RTL freeze); the bank has 16
+       entries, 62,191 synthesized cells. The outline is locked, so the new
+       utilization is recorded with the placement.
+     - ``make check`` utilization line on the new placement
+   * - S10
+     - Eight close-time writes and eight list reads at once: if reads went
+       first, a 32-cycle window's close time would reach its link row after it
+       closed.
+     - low
+     - Close-time writes go ahead of list reads (as built), now stated.
+     - bench run ``windows``, case W9
+   * - S11
+     - Skew below 948 ns, channels 16 cycles apart, a 500-byte and a 64-byte
+       frame back to back: F1's copies on B and C end after F2's on A, so all
+       six copies are delivered.
+     - high
+     - The interface states when exactly one copy is delivered: copies of a
+       rate-constrained link stamped at least the skew plus 380 cycles apart.
+       A single record per link cannot do better.
+     - interface document, section Redundancy
+   * - S12
+     - Three copies with last words in the same cycle: by slot order B or C is
+       decided first, not A.
+     - medium
+     - The age bits give channel order for ties, now in the specification.
+     - bench run ``errors``, case E14
+   * - S13
+     - A decided frame on A ending one cycle before a late frame on C goes to
+       the host after it; "order of acceptance" was not defined at the ports.
+     - low
+     - The interface defines the order as that of settled outcomes, with the
+       bound of 7 to 16 cycles for a decided frame.
+     - interface document, section Host receive stream
+   * - S14
+     - A 100-byte head behind a dropped 1518-byte one would be dropped too if
+       the count did not start again for each head.
+     - high
+     - The count starts when a frame becomes the head (as built), now stated.
+     - bench run ``transmit``, case T10
+   * - S15
+     - With ``SLOT_COUNT`` 0 the drop rule has no last slot; with
+       ``SCHED_START`` in the past every slot is reached at once and a head that
+       fits is dropped.
+     - low
+     - Stated: no drop without slots, and ``SCHED_START`` must be ahead of
+       local time.
+     - interface document, section Channel transmit
+   * - S16
+     - A 2 ns core reset and a request at the next ``clk_reg`` edge: the core
+       has left reset and executes it, then the synchronized view falls and the
+       request is sent again and executed twice.
+     - low
+     - The core-reset view clears the request level as an asynchronous reset,
+       so no request reaches the core after the fall.
+     - bench run ``core_reset``, case C9 (a second execution after the reset
+       writes the same reset values, so the case sees one execution on reset
+       values but cannot tell one from two; it passes on the old RTL)
+   * - S17
+     - An acknowledge can still complete a transfer up to two ``clk_reg``
+       edges into a core reset.
+     - medium
+     - Not avoidable with a synchronizer: the interface states the outcome
+       by the edge at which ``reg_ack`` rises, which the host sees.
+     - bench run ``core_reset``, case C8

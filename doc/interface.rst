@@ -90,8 +90,10 @@ While the core is in reset:
   ``rx_X_valid`` was low or ``rx_X_last`` was high,
 * ``tx_X_valid`` is low, ``host_in_tready`` is low, ``host_out_tvalid`` is low
   and ``host_irq`` is low,
-* a register request is not acknowledged. It is executed once the core has left
-  reset (section Register port).
+* a register request is not executed, and it is executed once the core has left
+  reset (section Register port). From the moment ``rst_core_n`` falls, no
+  request is passed to the core, and ``reg_ack`` does not rise from the third
+  rising edge of ``clk_reg`` after the fall until the core has left reset.
 
 After a core reset every register of the block holds its reset value, local
 time restarts at 0, receive staging is empty, the transmit queue of
@@ -223,15 +225,18 @@ when open <= timestamp < close. When the window opens, its close time is
 written to the link row, so that the row always holds the close time of the
 link's latest window that has opened.
 
-The block holds windows in a bank of ``RX_WINDOWS`` + 2 entries, loaded ahead in
-list order. A window is found only if it is loaded by the time it opens. That is
-guaranteed when no more than ``RX_WINDOWS`` windows are open at once, the
-window ``RX_WINDOWS`` + 2 places earlier in the list closed at least
-4 x ``RX_WINDOWS`` + 16 cycles (48 cycles at 8) before this one opens, and the
-cluster cycle is at least 8 x ``WINDOW_COUNT`` cycles long (the loader takes one
-list read and one close-time write per window, each in a shared slot). A window
-loaded after its open time sets ``EVENT.window_late_load``; frames that arrived
-before it was loaded are judged as if it were not there.
+The block holds windows in a bank of 2 x ``RX_WINDOWS`` entries (16 at 8),
+loaded ahead in list order, so that the windows of the next ``RX_WINDOWS``
+links are loaded while as many others are still open. The loader takes one list
+read and one close-time write per window, each in a shared slot of the window
+table, with close-time writes ahead of list reads. A window is found only if it
+is loaded by the time it opens. That is
+guaranteed when no more than ``RX_WINDOWS`` windows are open at once, no more
+than ``RX_WINDOWS`` windows open within 16 x ``RX_WINDOWS`` cycles (128 cycles,
+1113 ns, at 8; windows are counted on across cluster cycles), and the first
+``RX_WINDOWS`` windows open at least that long after ``schedule_enable`` is set.
+A window loaded after its open time sets ``EVENT.window_late_load``; frames that
+arrived before it was loaded are judged as if it were not there.
 
 Two windows of one link must leave time for the copies of the first to be
 decided before the second opens: the next window of a link opens at least 400
@@ -239,12 +244,10 @@ cycles (3.5 us) after the previous one closes, and a window lasts at least 32
 cycles, so that its close time is in the link row before it closes. Otherwise a
 copy of the earlier window that ends late can be judged against the later one.
 
-Clearing ``schedule_enable`` stops the loading; windows already loaded stay
-until they close. Setting it again restarts the walk from the first list row
-with ``SCHED_START``, so it must be set again only after the last loaded window
-has closed. With a repeating schedule the bank always holds windows of the next
-cluster cycle, so a restart waits up to one cluster cycle, or follows a core
-reset. A frame found bad at its own last word, or cut by a gap, frees its words at once, so the
+Clearing ``schedule_enable`` stops the loading and drops the windows that are
+loaded but not yet open; windows already open stay until they close. Setting it
+again restarts the walk from the first list row with ``SCHED_START``, so it must
+be set again only after the last open window has closed. A frame found bad at its own last word, or cut by a gap, frees its words at once, so the
 next frame's first word can use them.
 
 Redundancy
@@ -260,9 +263,16 @@ keeps a record of the copy accepted last, and the first valid copy is accepted:
   timestamp differs from it by less than the link's skew (absolute difference).
   Otherwise it is accepted and the record becomes its timestamp.
 
-Copies are decided one at a time in the order in which their frames end. When
-copies end within four cycles of each other, which of them is delivered is free,
-but exactly one is. Records are invalid after a core reset.
+Copies are decided one at a time in the order in which their last words are
+held, and copies whose last words are held in the same cycle in channel order A,
+B, C. Each decision sees the record left by every earlier one. Exactly one copy
+of each frame is delivered when the copies of a frame lie within the link's
+skew of each other (rate-constrained) or in one window (time-triggered), and
+every copy of a frame ends before any copy of the link's next frame. For a
+rate-constrained link this holds when successive frames are stamped at least
+the skew plus 380 cycles (3.3 us) apart on every channel. Late time-triggered
+frames are not subject to redundancy management. Records are invalid after a
+core reset.
 
 Host receive stream
 -------------------
@@ -293,8 +303,12 @@ on every beat but bit 0:
    * - 31:16
      - timestamp bits 47 to 32
 
-Frames are sent in the order of their acceptance; frames accepted in the same
-cycle go in channel order A, B, C. ``tvalid`` never falls inside a frame unless
+Frames are sent in the order in which their outcomes are settled, and frames
+settled in the same cycle in channel order A, B, C. A frame that needs no
+redundancy decision is settled two cycles after its last word is held. One that
+needs a decision is settled when the decision is done, 7 to 14 cycles after its
+last word, so it can follow a frame of another channel that ended up to 12
+cycles later. ``tvalid`` never falls inside a frame unless
 ``tready`` is low. The port sustains one beat per cycle.
 
 Host transmit stream
@@ -324,7 +338,8 @@ rate-constrained frame is queued in transmit buffer 1 in arrival order, with its
 length taken from the beats and ``tkeep`` (a last beat with no byte kept adds
 none). It must hold 64 to 1518 bytes, the
 last four being a placeholder for the FCS; otherwise it is discarded and
-``EVENT.rc_length_error`` is set. ``tready`` is low while the buffer lacks room
+``EVENT.rc_length_error`` is set. The same event is set for a queued frame that
+fits in no gap between slots (section Channel transmit). ``tready`` is low while the buffer lacks room
 for a word, or at a first beat while eight rate-constrained frames are queued.
 A frame counts as queued until its last word has been read for sending. With
 seven frames queued, ``host_in`` takes at most one beat every two cycles, so
@@ -356,7 +371,20 @@ is started when ``tx_enable`` is set, no frame is being sent, local time t
 satisfies t - next_release(k) >= 0 (32-bit signed difference), the line is free
 at t, and, while the schedule is enabled, t + line time is at or before the next
 slot time. It then leaves five cycles later, and next_release(k) becomes t +
-BAG(k). The line time of a frame of L bytes is (L + 20) x 8 ns, and the line is
+BAG(k).
+
+A head that fits in no gap between slots is dropped. The count starts when a
+frame becomes the head. When the walk then reaches the last slot of the
+schedule twice while the head stays released (t - next_release(k) >= 0),
+``tx_enable`` stays set and the schedule runs, the head has been offered every
+gap without starting, and it is removed from the queue unsent as soon as no
+frame is being sent. Its words are freed, next_release(k) is left as it is, and
+``EVENT.rc_length_error`` is set. A clear of ``tx_enable`` or
+``schedule_enable``, or a register write to the head's rows of the
+rate-constrained table, starts the count again. With no slots (``SLOT_COUNT``
+0) the schedule does not run, the slot term does not apply and nothing is
+dropped. ``SCHED_START`` must be ahead of local time when ``schedule_enable`` is
+set, since the walk reaches every slot time already past at once. The line time of a frame of L bytes is (L + 20) x 8 ns, and the line is
 busy from a frame's slot time (time-triggered) or start time (rate-constrained)
 for that long. A slot reached while a frame is still being sent is skipped and
 sets ``EVENT.tx_overrun``; schedules must leave each slot's line time free.
@@ -513,8 +541,13 @@ executes the request once, and ``reg_ack`` rises after it has. Resets:
 * ``rst_core_n`` asserted before the core has executed a request: the request
   waits and is executed once after the core leaves reset, on reset values.
 * ``rst_core_n`` asserted after the core has executed a request but before
-  ``reg_ack`` rose: the request is executed again after the reset. A table write
-  then writes the same row twice; a register write lands on reset values.
+  ``reg_ack`` rose: if ``reg_ack`` rises at the first or second ``clk_reg`` edge
+  after the assertion (the third, when the assertion falls inside the first
+  edge's setup and hold window), it comes with the read data of that execution
+  and nothing is executed again. Otherwise ``reg_ack`` stays low until the core
+  has left reset, and the request is executed again after the reset. A table
+  write then writes the same row twice; a register write lands on reset values.
+  The host tells the two apart by the edge at which ``reg_ack`` rises.
 * ``rst_core_n`` asserted after ``reg_ack`` rose: nothing is executed again.
 * ``rst_reg_n`` asserted: ``reg_ack`` falls at once and the transfer is
   abandoned. The core executes a request at most once, and only with the address
@@ -557,7 +590,7 @@ Registers:
      - 0
      - [0] cs_due, [1] ca_due, [2] sync_clique, [3] async_clique,
        [4] relative_clique, [5] integrated, [6] window_late_load, [7] tx_overrun,
-       [10:8] late_drop A, B, C (always 0 in the base revision),
+       [10:8] late_drop A, B, C (not stored in the base revision, where they read 0),
        [12] rc_length_error
    * - 0x0005
      - IRQ_ENABLE

@@ -69,13 +69,22 @@ request, and a request withdrawn during a short core reset is executed once,
 when it rises again. The acknowledge synchronizer in ``clk_reg`` resets to 1 for
 the same reason. The acknowledge level rises
 when the command is done and falls when the synchronized request falls. The
-``clk_reg`` domain sees the core reset through its own synchronizer, which is
-asserted asynchronously by ``rst_core_n``, so a short pulse is never missed.
-While it is asserted, a transfer in SENT withdraws its request level. Once it is
-released, the level rises again and the core executes the command once on its
-fresh state. This covers a core reset that comes before the execution (the
-command waits) and one that comes between execution and acknowledge (the
-command is executed again after the reset).
+``clk_reg`` domain sees the core reset through its own reset synchronizer,
+which is asserted asynchronously by ``rst_core_n``, so a short pulse is never
+missed. Its output clears the request level as an asynchronous reset, so that
+no request reaches a core that has already left a short reset. As data it is
+taken into the handshake only through a second two-flop synchronizer
+(``core_ready``), because an asynchronous fall used as data at a ``clk_reg``
+edge could load the phase, ``reg_ack`` and ``reg_rdata`` from different values.
+``core_ready`` falls at the second ``clk_reg`` edge after the assertion, or the
+third when the assertion falls inside the first edge's setup and hold window.
+While it is low, the request level stays low and an arriving acknowledge is
+ignored. Once it rises, the level rises again and the core executes the command
+once on its fresh state. This covers a
+core reset that comes before the execution (the command waits) and one that
+comes between execution and acknowledge (the command is executed again after
+the reset, unless the acknowledge arrives before ``core_ready`` falls and
+completes the transfer).
 
 Resets are asserted asynchronously and released through ``reset_sync`` in their
 own domain. In ``shift`` mode ``scan_mode`` bypasses the synchronizers so that the
@@ -121,7 +130,7 @@ Units
      - input registers, frame parser, CRC-32 check, timestamp, link match,
        staging write, frame outcome and descriptor, PCF fields, counters
    * - ``window_bank``
-     - ``RX_WINDOWS`` + 2 window entries compared every cycle with local time
+     - 2 x ``RX_WINDOWS`` window entries compared every cycle with local time
    * - ``window_loader``
      - walks the window list, loads entries ahead, writes each window's close
        time to its link row at the opening
@@ -201,8 +210,9 @@ written. In the late-frame drop revision the live term gates the staging write
 enable and holds the write pointer at the frame's first word, so a late frame
 leaves a descriptor of 0 words, and the copy gates the descriptor's keep and
 sets the sticky status. The sticky status bits are ``EVENT[10:8]`` of the
-register file, which the base revision holds at 0, so the revision adds no
-flip-flop.
+register file. The base revision does not store them and reads them as 0, and
+the revision adds them as three flip-flops, one beside each channel's
+window-closed register.
 
 Staging is never rolled back over a later frame. Each frame is written from the
 current write pointer and gets a descriptor (start, words, bytes, keep, late,
@@ -224,25 +234,47 @@ The window table is a single-port SRAM shared by the three ports (link row reads
 and redundancy decisions), the loader (list reads and close-time writes) and the
 register port. Access goes by fixed slots of a free-running 2-bit counter that
 is 0 in core cycle 0: slot 0 belongs to port A, 1 to B, 2 to C, and 3 to the
-loader, or to the register port when the loader does not ask. A port uses its
-slot for at most one access, in this order: the write-back of its last accepted
-decision, a link row read, a decision read. The loader and the register port
-hold their request until it is accepted.
+loader, or to the register port when the loader does not ask. Each of the
+slots 0 to 2 carries at most one access, in this order: the write-back of the
+decision issued in the same slot four cycles earlier, a link row read of the
+slot's own port, the oldest waiting decision of any port. A write-back can
+therefore move a link row read of another port to that port's next slot. The
+loader and the register port hold their request until it is accepted.
+
+Decisions are issued in the order in which the ports raise their requests. A
+port raises its request two cycles after its frame's last word, so this is the
+order of the frames' ends, and requests raised in the same cycle go in channel
+order A, B, C. Three age bits, one for each pair of ports, are set when a
+request arrives. Only the oldest waiting decision is issued, and it takes any
+of the slots 0 to 2 that no write-back and no link row read of the slot's own
+port holds. Its write-back lands four cycles later in the same slot, so the
+bypass below is unchanged. Slot order alone would let a frame that ended later
+be decided first, so that a rate-constrained copy was judged against the wrong
+record, and issuing the oldest decision only in its own port's slot would hold
+the others behind that port's link row reads, so that under back-to-back 64-byte
+frames on all three channels a decision could still be in flight when its
+port's next frame ended. With any free slot, a decision is issued at most eight
+cycles after it becomes the oldest (one link row read on each port) and is done
+at most 13 cycles after its frame's last word, so the port takes its next
+64-byte frame at port rate. That figure comes from a cycle model of the slots
+over every phase of back-to-back frames on the three channels, which is not
+kept; the bench checks decision order and delivery over every phase at 1 Gb/s
+(run ``errors``, case E15) and port rate in run ``workload``.
 
 An access issued in cycle t has its SRAM inputs in registers during t. The read
 data is registered beside the macro at the end of t + 1 and is available to
 every requester in cycle t + 2 (``table_rdata``, with a valid pulse for the
 requester).
 
-A redundancy decision reads the link's record row in the port's slot t, decides
-in t + 2 from the row, the link's record valid bit and the bypass, and reports
-the result in t + 3. An accepted decision sets the record valid bit at the end
-of t + 2 and writes bits 47 to 0 of the record row in the port's next slot,
-t + 4. A read issued in t misses every write issued in t or later, so the
-decision in t + 2 takes the record from the newest accepted decision of the
-three cycles before it on the same row, if any, in place of the SRAM data. A
-decision four cycles earlier belongs to the same port, and had it accepted, its
-write-back would have taken the slot of this read. The 128
+A redundancy decision reads the link's record row in a slot t, decides in t + 2
+from the row, the link's record valid bit and the bypass, and reports the result
+in t + 3. An accepted decision sets the record valid bit at the end of t + 2 and
+writes bits 47 to 0 of the record row in the next turn of the same slot, t + 4.
+A read issued in t misses every write issued in t or later, so the decision in
+t + 2 takes the record from the newest accepted decision of the three cycles
+before it on the same row, if any, in place of the SRAM data. A decision four
+cycles earlier had the same slot, and had it accepted, its write-back would have
+taken the slot of this read. The 128
 record valid bits are flip-flops cleared by the core reset, so no record
 survives a reset.
 
@@ -253,13 +285,19 @@ link row only, through the bit mask. The bit masks are the only partial writes.
 
 Both protocols were checked in Murphi before their RTL was written (make model):
 the messages between the copies and the table, and the cycle-by-cycle pipeline
-with the slots, the bypass and the register port.
+with the slots, the bypass and the register port. The pipeline model was updated
+with the decision order: it checks issue in request order with ties A, B, C, one
+decision a slot, the oldest issued in any free slot within six cycles with one
+link row read pending, and the write-back in its decision's slot. It runs with
+one link row read in all, since two took it past five minutes.
 
 Window bank and loader
 ----------------------
 
-Each of the ``RX_WINDOWS`` + 2 entries holds a link index, an open time and a
-close time, behind one clock gate per entry. In every cycle each loaded entry is
+Each of the 2 x ``RX_WINDOWS`` entries holds a link index, an open time and a
+close time, behind one clock gate per entry. With ``RX_WINDOWS`` windows open,
+the other ``RX_WINDOWS`` entries hold the windows that open next, so a group of
+windows that opens as another closes is loaded while the first is still open. In every cycle each loaded entry is
 compared with ``time_base``: open when open time <= ``time_base`` < close time.
 The registered result is ``window_open``. An entry is free from its close and may
 be loaded again three cycles later. At its opening the entry asks the loader to
@@ -305,6 +343,14 @@ stages.
 
 Transmit pipeline
 -----------------
+
+A rate-constrained head that was released, with ``tx_enable`` set, through two
+passes of the walk over the last slot without starting has been offered every
+gap of the schedule and fits none, since it starts at the first gap that holds
+its line time. The dispatcher then drops it once the engine is idle (no frame
+of transmit buffer 1 is then between its launch and its last read): the queue
+pops it, its words are freed as if sent, and ``EVENT.rc_length_error`` is set.
+Without the drop such a head would hold the queue, and ``host_in``, for good.
 
 The dispatcher reads the next slot row ahead and compares its slot time with
 ``time_base``, so its registered ``launch`` is high exactly in the cycle m in
@@ -368,3 +414,24 @@ changed RTL and passed. The second change writes that reset as a loop over the
 four spares, since the X-propagation check's simulator (Icarus Verilog) stopped
 on the assignment pattern of the first; synthesis gives the same netlist from
 both.
+
+Five later changes mend faults that failing cases showed on the laid-out
+design, each with a bench case that fails on the RTL before it:
+
+* Redundancy decisions are issued in end order (section Window table access).
+  In slot order, a rate-constrained copy could be judged against the record of
+  a later frame of its link and be delivered twice.
+* A rate-constrained head that fits no gap between slots is dropped (section
+  Transmit pipeline). It used to hold the queue and then ``host_in`` for good.
+* The core reset reaches the register handshake's data through a second
+  synchronizer and clears the request level as a reset (section Clocks, resets
+  and modes). Its asynchronous fall was data at ``clk_reg`` edges and could end
+  a transfer in no stated outcome.
+* The window bank holds 2 x ``RX_WINDOWS`` entries in place of ``RX_WINDOWS``
+  + 2 (design review finding S4), so windows that open as as many others close
+  are loaded in time, and a clear of ``schedule_enable`` drops the windows
+  loaded ahead (finding S7). This adds about 4,800 cells: 62,191 synthesized
+  cells at ``RX_WINDOWS`` 8, within the 64,000-cell ceiling.
+* ``EVENT[11:8]`` are not stored in the base revision, so the late-frame drop
+  revision adds its three status flip-flops, as its requirement states.
+

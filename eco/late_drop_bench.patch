@@ -1,6 +1,6 @@
 --- a/tb/ttes_tb.sv
 +++ b/tb/ttes_tb.sv
-@@ -1258,11 +1258,15 @@
+@@ -1362,11 +1362,15 @@
    task automatic learn_config();
      logic [31:0] value;
      reg_read(REG_CONFIG, value);
@@ -18,7 +18,7 @@
    // common setup
    task automatic control(logic [31:0] value);
      control_pending = 1;
-@@ -1322,6 +1326,7 @@
+@@ -1428,6 +1432,7 @@
        "reg_reset": started = 6;
        "registers": started = 7;
        "transmit": started = 8;
@@ -26,7 +26,7 @@
        default: begin
          fail($sformatf("no test named %s", test_name));
          finish_run();
-@@ -1380,4 +1385,10 @@
+@@ -1486,4 +1491,10 @@
      finish_run();
    end
  
@@ -78,7 +78,7 @@
      reg_expect(REG_STATUS, 32'h0, 32'h7);
      reg_expect(REG_TIME_HI, 32'h0, 32'hFFFF);
      reg_expect(REG_MEMBERSHIP, 32'h0);
-@@ -549,12 +549,10 @@
+@@ -573,12 +573,10 @@
  
      case_begin("E5 windows and redundancy outcomes");
      copy = send_counted(0, data_frame(64, marker, ct_id(7, 9'h0A5), new_tag()), place(0, 16), OUT_OF_WINDOW);
@@ -93,7 +93,7 @@
      data = data_frame(64, marker, ct_id(9, 9'h0A5), new_tag());
      start = place_all(24);
      copies.delete();
-@@ -563,6 +561,9 @@
+@@ -587,6 +585,9 @@
      void'(expect_frame("E5 rate-constrained copy", data, 1, 0, 9, EACH, copies));
      settle();
      check_counters();
@@ -103,7 +103,7 @@
      case_end();
  
      case_begin("E6 receive disabled");
-@@ -1278,11 +1279,11 @@
+@@ -1501,11 +1502,11 @@
      case_begin("W2 late and out-of-window frames");
      copy = send_counted(0, data_frame(64, marker, ct_id(20, 9'h0B7), new_tag()), base + 100, OUT_OF_WINDOW);
      void'(frame_at("W2 link 20 in its first window", 0, 20, base + 210, 0));
@@ -119,7 +119,7 @@
      void'(frame_at("W2 on-time frame right behind it", 2, 22, base + 576, 0));
      record_expect[20] = local_time(base + 400);
      record_expect[21] = 0;
-@@ -1331,7 +1332,7 @@
+@@ -1554,7 +1555,7 @@
      for (int i = 0; i < 9 && i < links.size(); i++)
        void'(frame_at($sformatf("W4 link %0d", links[i]), 1 + i % 2, links[i], base + link_start[i], 0));
      void'(frame_at("W4 stamped at the open time", 1, 46, base + 1749, 0));
@@ -128,7 +128,7 @@
      void'(frame_at("W4 stamped one before the close time", 1, 31, base + 1769, 0));
      copy = send_counted(2, data_frame(64, marker, ct_id(47, 9'h0B7), new_tag()), base + 1779, OUT_OF_WINDOW);
      void'(frame_at("W4 link 47 in its window", 1, 47, base + 1800, 0));
-@@ -1343,6 +1344,8 @@
+@@ -1566,6 +1567,8 @@
      wait_cycle(base + 1900);
      settle();
      check_counters();
@@ -137,7 +137,7 @@
      case_end();
  
      case_begin("W5 register write against a receive update");
-@@ -1448,7 +1451,7 @@
+@@ -1671,7 +1674,7 @@
        copy = send_counted(0, data_frame(64, marker, ct_id(50, 9'h0B7), new_tag()), k, OUT_OF_WINDOW);
        void'(frame_at("W6 stamped at the open time while slewing", 1, 50, stamp_cycle(edge_time), 0));
        void'(frame_at("W6 stamped one before the close time while slewing", 2, 51, stamp_cycle(edge_time + 299), 0));
@@ -146,7 +146,7 @@
        record_expect[50] = edge_time;
        record_expect[51] = edge_time + 200;
        record_expect[52] = 0;
-@@ -1465,7 +1468,7 @@
+@@ -1688,7 +1691,7 @@
      case_begin("W7 table state");
      foreach (record_expect[link])
        table_expect(TABLE_WINDOW, 128 + link, record_row(link == 26 ? 16'(skew26) : 16'h0, 48'(record_expect[link])));
@@ -155,7 +155,7 @@
      control(RX_ENABLE);
  
      // close time of each link's latest window, and none in a rate-constrained row
-@@ -1612,10 +1615,10 @@
+@@ -1871,10 +1874,10 @@
          end
        join_none
        reg_expect(REG_ID, BLOCK_ID);
@@ -168,7 +168,7 @@
        reg_expect(REG_ID, BLOCK_ID);
      end
      case_end();
-@@ -1823,7 +1826,7 @@
+@@ -2164,7 +2167,7 @@
        if (acknowledged)
          check(taken === old_value, $sformatf("a read acknowledged before the reset returned 0x%08h", taken));
        reg_reset_pulse();
@@ -177,7 +177,7 @@
        reg_expect(REG_CA_OFFSET, old_value);
      end
      case_end();
-@@ -1934,3 +1937,240 @@
+@@ -2313,3 +2316,242 @@
          end
        end
    endtask
@@ -196,6 +196,8 @@
 +    reg_read(REG_EVENT, value);
 +    if ((value & EVENT_LATE_DROP) !== bits)
 +      fail($sformatf("EVENT late_drop C, B, A reads %03b %s, expected %03b", value[10:8], when, bits[10:8]));
++    if (value[11] !== 1'b0)
++      fail($sformatf("EVENT bit 11 reads 1 %s", when));
 +  endtask
 +
 +  task automatic late_drop_wait(logic [31:0] bits, string what);
@@ -252,7 +254,7 @@
 +      // write one to clear
 +      reg_write(REG_EVENT, 32'h0);
 +      late_drop_expect(late_drop_bit(ch), "after a write of 0");
-+      reg_write(REG_EVENT, EVENT_ALL & ~late_drop_bit(ch));
++      reg_write(REG_EVENT, 32'hFFFF_FFFF & ~late_drop_bit(ch));
 +      late_drop_expect(late_drop_bit(ch), "after a write of 1 to every other bit");
 +      reg_write(REG_EVENT, late_drop_bit(ch));
 +      late_drop_expect(32'h0, "after a write of 1 to it");

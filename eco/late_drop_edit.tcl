@@ -1,6 +1,7 @@
 set block [ord::get_db_block]
 set edit_cells {}
 set new_loads {}
+set interrupt_terms {}
 # new cells that stand beside the register that drives them, by name
 set beside_driver {}
 
@@ -71,8 +72,63 @@ proc load_register {name net} {
 }
 
 # Each changed register keeps its old next-state net and gets the revision's term in front of its D pin, built
-# from register outputs only, so that its next state equals that of the patched synthesis. The late-drop event
-# flags (u_reg_file.event_flags[10:8]) are in the base already, held at 0, so no flip-flop is added.
+# from register outputs only, so that its next state equals that of the patched synthesis. The three late-drop
+# event flags are new flip-flops, named as the patched synthesis names them.
+
+# register-port command decodes, from the command registers
+proc address {bit} {
+  output_of "command_addr\[$bit\]"
+}
+set high [gate late_drop_address_high sg13g2_nor4_1 A [address 15] B [address 14] C [address 13] D [address 12]]
+set upper [gate late_drop_address_upper sg13g2_nor4_1 A [address 11] B [address 10] C [address 9] D [address 8]]
+set middle [gate late_drop_address_middle sg13g2_nor4_1 A [address 7] B [address 6] C [address 5] D [address 4]]
+set zero_high [gate late_drop_address_zero_high sg13g2_and3_1 A $high B $upper C $middle]
+
+# EVENT (address 0x0004): write and read strobes
+set event_low [gate late_drop_event_address_low sg13g2_nor3_1 A [address 3] B [address 1] C [address 0]]
+set event_address [gate late_drop_event_address sg13g2_and3_1 A $zero_high B $event_low C [address 2]]
+set event_write [gate late_drop_event_write sg13g2_and3_1 A $event_address B [output_of command_valid] \
+  C [output_of command_write]]
+set read_request [gate late_drop_read_request sg13g2_nor2b_1 A [output_of command_write] B_N [output_of command_valid]]
+set event_read [gate late_drop_event_read sg13g2_and2_1 A $event_address B $read_request]
+
+# a new scan flip-flop of the base's kind beside a register, on its clock leaf, reset and scan enable, and
+# next after it in its scan chain
+proc flag_register {name output_name beside} {
+  set master [$beside getMaster]
+  set inst [odb::dbInst_create $::block $master $name]
+  if {$inst eq "NULL"} {
+    error "cannot create $name"
+  }
+  foreach pin {CLK RESET_B SCE} {
+    set net [[$beside findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      error "[$beside getName] has no net on $pin"
+    }
+    [$inst findITerm $pin] connect $net
+  }
+  set chain_net [[$beside findITerm Q] getNet]
+  set next ""
+  foreach iterm [$chain_net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set load [$iterm getInst]
+    if {($pin eq "SCD" && $load ne $inst) || ($pin eq "A" && [string match scan_out_buffer_* [$load getName]])} {
+      lappend next $iterm
+    }
+  }
+  if {[llength $next] != 1} {
+    error "[$beside getName]: [llength $next] scan successors"
+  }
+  set output [odb::dbNet_create $::block $output_name]
+  [$inst findITerm Q] connect $output
+  [$inst findITerm SCD] connect $chain_net
+  dict lappend ::new_loads [$chain_net getName] [$inst findITerm SCD]
+  [lindex $next 0] disconnect
+  [lindex $next 0] connect $output
+  dict set ::beside_driver $name $beside
+  lappend ::edit_cells $inst
+  return $inst
+}
 
 # receive ports: no staging write while the frame is known late, and the write pointer back at its start
 foreach channel {0 1 2} letter {a b c} {
@@ -110,26 +166,36 @@ foreach channel {0 1 2} letter {a b c} {
     load_register "$port.head\[$bit\]" [gate late_drop_${letter}_outcome_$bit sg13g2_or2_1 A $old B $dropped]
   }
 
-  # late-drop event, set by a dropped frame's descriptor
-  set flag "u_reg_file.event_flags\[[expr {8 + $channel}]\]"
-  set old [next_state $flag]
-  load_register $flag [gate late_drop_${letter}_event sg13g2_a21o_1 \
-    A1 [output_of $port.descriptor_valid] A2 [output_of $port.descriptor_late] B1 $old]
+  # late-drop event flag: set by a dropped frame's descriptor, cleared by a write of 1, read at EVENT bit
+  # 8 + channel and enabled into the interrupt by IRQ_ENABLE's bit
+  set bit [expr {8 + $channel}]
+  set flag [flag_register [string cat {u_reg_file.event_late_drop\[} $channel {\]$_DFF_PN0_}] late_drop_${letter}_flag \
+    [register $port.late_term]]
+  set flag_q [[$flag findITerm Q] getNet]
+  set cleared [gate late_drop_${letter}_event_clear sg13g2_nand2_1 A $event_write B [output_of "command_wdata\[$bit\]"]]
+  set kept [gate late_drop_${letter}_event_keep sg13g2_and2_1 A $flag_q B $cleared]
+  set next [gate late_drop_${letter}_event sg13g2_a21o_1 \
+    A1 [output_of $port.descriptor_valid] A2 [output_of $port.descriptor_late] B1 $kept]
+  [$flag findITerm D] connect $next
+  dict lappend ::new_loads [$next getName] [$flag findITerm D]
+
+  set old [next_state "command_rdata\[$bit\]"]
+  load_register "command_rdata\[$bit\]" [gate late_drop_${letter}_event_rdata sg13g2_a21o_1 \
+    A1 $event_read A2 $flag_q B1 $old]
+  lappend interrupt_terms [gate late_drop_${letter}_event_interrupt sg13g2_and2_1 \
+    A $flag_q B [output_of "u_reg_file.g_setting\[1\].value\[$bit\]"]]
 }
 
+# the interrupt register also takes the three enabled flags
+set old [next_state host_irq]
+load_register host_irq [gate late_drop_interrupt sg13g2_or4_1 A $old B [lindex $interrupt_terms 0] \
+  C [lindex $interrupt_terms 1] D [lindex $interrupt_terms 2]]
+
 # CONFIG (address 0x0001) reads revision 1, from a read of that address
-proc address {bit} {
-  output_of "command_addr\[$bit\]"
-}
-set high [gate late_drop_config_address_high sg13g2_nor4_1 A [address 15] B [address 14] C [address 13] D [address 12]]
-set upper [gate late_drop_config_address_upper sg13g2_nor4_1 A [address 11] B [address 10] C [address 9] D [address 8]]
-set middle [gate late_drop_config_address_middle sg13g2_nor4_1 A [address 7] B [address 6] C [address 5] D [address 4]]
-set low [gate late_drop_config_address_low sg13g2_nor4_1 A [address 3] B [address 2] C [address 1] D [output_of command_write]]
-set other [gate late_drop_config_other sg13g2_nand4_1 A $high B $upper C $middle D $low]
-set request [gate late_drop_config_request sg13g2_nand2_1 A [address 0] B [output_of command_valid]]
-set read [gate late_drop_config_read sg13g2_nor2_1 A $other B $request]
+set config_low [gate late_drop_config_address_low sg13g2_nor3_1 A [address 3] B [address 2] C [address 1]]
+set config_read [gate late_drop_config_read sg13g2_and4_1 A $zero_high B $config_low C [address 0] D $read_request]
 set old [next_state "command_rdata\[8\]"]
-load_register "command_rdata\[8\]" [gate late_drop_config_revision sg13g2_or2_1 A $old B $read]
+load_register "command_rdata\[8\]" [gate late_drop_config_revision sg13g2_or2_1 A $old B $config_read]
 
 # The kit's fanout limit of 8 binds every net: new loads on a net that would pass it go behind buffers of at
 # most 7 loads each, and where the net would still hold more loads than the limit or than it had, its loads

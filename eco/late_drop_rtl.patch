@@ -1,6 +1,67 @@
+--- a/rtl/reg_file.sv
++++ b/rtl/reg_file.sv
+@@ -61,6 +61,7 @@
+   input  logic              window_late_load_event,
+   input  logic              tx_overrun_event,
+   input  logic              rc_length_error_event,
++  input  logic [2:0]        late_drop_event,
+   output logic              host_irq,
+ 
+   // table access
+@@ -197,16 +198,18 @@
+   assign ca_offset           = setting[CA_OFFSET];
+ 
+   // events
+-  // bits 11 to 8 are not stored in the base revision and read 0
++  // bit 11 is not stored and reads 0
+   logic [12:0] event_set;
+   logic [12:0] event_clear;
+   logic [12:0] event_flags;
+   logic [7:0]  event_low;
++  logic [2:0]  event_late_drop;
+   logic        event_rc_length;
+ 
+   assign event_set = {
+     rc_length_error_event,
+-    4'd0,
++    1'b0,
++    late_drop_event,
+     tx_overrun_event,
+     window_late_load_event,
+     integrated_event,
+@@ -222,16 +225,18 @@
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       event_low       <= 8'd0;
++      event_late_drop <= 3'd0;
+       event_rc_length <= 1'b0;
+       host_irq        <= 1'b0;
+     end else begin
+       event_low       <= (event_low & ~event_clear[7:0]) | event_set[7:0];
++      event_late_drop <= (event_late_drop & ~event_clear[10:8]) | event_set[10:8];
+       event_rc_length <= (event_rc_length && !event_clear[12]) || event_set[12];
+       host_irq        <= |(event_flags & setting[IRQ_ENABLE][12:0]);
+     end
+   end
+ 
+-  assign event_flags = {event_rc_length, 4'd0, event_low};
++  assign event_flags = {event_rc_length, 1'b0, event_late_drop, event_low};
+ 
+   // counter clears
+   logic [2:0][7:0] clear_select;
 --- a/rtl/rx_port.sv
 +++ b/rtl/rx_port.sv
-@@ -143,6 +143,7 @@
+@@ -72,7 +72,8 @@
+ 
+   // counters and events
+   output logic [127:0]               counters,
+-  input  logic [7:0]                 counter_clear
++  input  logic [7:0]                 counter_clear,
++  output logic                       late_drop_event
+ );
+ 
+   localparam logic [31:0] CRC_RESIDUE = 32'hDEBB_20E3;
+@@ -142,6 +143,7 @@
    logic        settle;
    logic        frame_last;
    logic [8:0]  count_now;
@@ -8,7 +69,7 @@
  
    // no frame starts while a finished one waits behind a busy head, since its outcome is still held in the frame registers
    // and descriptor_ready covers only the head and the new frame
-@@ -187,8 +188,11 @@
+@@ -186,8 +188,11 @@
          word_count <= count_now + 9'd1;
        end
  
@@ -22,7 +83,7 @@
          write_ptr <= frame_base;
        end else begin
          write_ptr <= write_ptr + 10'(store_word);
-@@ -207,7 +211,7 @@
+@@ -206,7 +211,7 @@
      if (!rst_n) begin
        staging_write_en <= 1'b0;
      end else begin
@@ -31,7 +92,7 @@
      end
    end
  
-@@ -352,7 +356,6 @@
+@@ -351,7 +356,6 @@
    logic late_new;
    logic row_known;
    logic row_rc;
@@ -39,7 +100,7 @@
    logic late_at_end;
  
    assign row_arriving = header_valid && data_mine;
-@@ -411,9 +414,8 @@
+@@ -410,9 +414,8 @@
      end else if (row_rc || hit) begin
        finish_entry.decide = 1'b1;
      end else if (late_at_end) begin
@@ -51,14 +112,41 @@
      end
    end
  
-@@ -501,6 +503,6 @@
+@@ -500,4 +503,6 @@
  
    assign counters = count;
  
--  assign late_drop_event = 1'b0;
 +  assign late_drop_event = descriptor_valid && head.late;
- 
++
  endmodule
+--- a/rtl/ttes.sv
++++ b/rtl/ttes.sv
+@@ -138,6 +138,7 @@
+   logic       window_late_load_event;
+   logic       tx_overrun_event;
+   logic       rc_length_error_event;
++  logic [2:0] late_drop_event;
+ 
+   // register port
+   logic        command_valid;
+@@ -243,6 +244,7 @@
+     .window_late_load_event (window_late_load_event),
+     .tx_overrun_event       (tx_overrun_event),
+     .rc_length_error_event  (rc_length_error_event),
++    .late_drop_event        (late_drop_event),
+     .host_irq               (host_irq),
+     .window_table_req       (window_table_req),
+     .window_table_write     (window_table_write),
+@@ -558,7 +560,8 @@
+       .pcf_transparent_clock (pcf_transparent_clock[channel]),
+       .pcf_timestamp         (pcf_timestamp[channel]),
+       .counters              (counters[channel]),
+-      .counter_clear         (counter_clear[channel])
++      .counter_clear         (counter_clear[channel]),
++      .late_drop_event       (late_drop_event[channel])
+     );
+   end
+ 
 --- a/rtl/ttes_pkg.sv
 +++ b/rtl/ttes_pkg.sv
 @@ -4,7 +4,7 @@

@@ -1,9 +1,14 @@
 -- WINDOWS_APART is the rule that a link's next window opens only after every
 -- copy stamped in its previous window has been decided and every copy stamped
--- after that window's close has read the link row. Without it a late copy is
+-- after that window's close has read the link row. without it a late copy is
 -- judged out of window, because the row already holds the next close time, and
 -- a window's frame is delivered twice, because the single record cannot tell
 -- an old window's late decision from a new one.
+
+-- slots, cycles and the decision age order are left out. requests of different
+-- channels are served in any interleaving, which includes the arbiter's end
+-- order, so the model checks how many copies are delivered but not which
+-- channel's copy it is. rate-constrained links and core reset are left out.
 
 const
   COPIES: 2;

@@ -34,6 +34,7 @@ module buffer_manager
   output logic [10:0]                rc_frame_bytes,
   output logic [8:0]                 rc_frame_start,
   input  logic                       rc_frame_pop,
+  input  logic                       rc_frame_drop,
   input  logic                       rc_frame_done,
   output logic [9:0]                 rc_free_words,
 
@@ -78,6 +79,7 @@ module buffer_manager
     .rc_frame_bytes        (rc_frame_bytes),
     .rc_frame_start        (rc_frame_start),
     .rc_frame_pop          (rc_frame_pop),
+    .rc_frame_drop         (rc_frame_drop),
     .rc_frame_done         (rc_frame_done),
     .rc_free_words         (rc_free_words),
     .rc_length_error_event (rc_length_error_event)

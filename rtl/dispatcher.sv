@@ -47,6 +47,7 @@ module dispatcher (
   input  logic [10:0] rc_frame_bytes,
   input  logic [8:0]  rc_frame_start,
   output logic        rc_frame_pop,
+  output logic        rc_frame_drop,
 
   // transmit engine
   output logic        launch,
@@ -169,6 +170,25 @@ module dispatcher (
 
   assign rc_fetch_go = rc_frame_valid && !rc_cached && rc_fetch_step == 3'd0 && !rc_frame_pop;
 
+  // a head released through two ends of the walk without starting fits no gap between slots, so it is dropped
+  // once the engine is free, and the frames behind it move on
+  logic [1:0] rc_walk_ends;
+  logic       rc_released;
+  logic       rc_discard;
+
+  assign rc_released = rc_cached && tx_enable && schedule_running && !rc_wait[31];
+  assign rc_discard = rc_walk_ends == 2'd2 && rc_released && !engine_taken && !rc_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rc_walk_ends <= 2'd0;
+    end else if (!rc_released || rc_discard) begin
+      rc_walk_ends <= 2'd0;
+    end else if (slot_reached && slot_wrap && rc_walk_ends != 2'd2) begin
+      rc_walk_ends <= rc_walk_ends + 2'd1;
+    end
+  end
+
   // line time of the queue head, and the latest start before the next slot a cycle behind it and the slot.
   // a new head is fetched for five cycles before it can start, so both are settled by then.
   always_ff @(posedge clk) begin
@@ -182,12 +202,14 @@ module dispatcher (
       slot_settled <= 1'b0;
       launch <= 1'b0;
       rc_frame_pop <= 1'b0;
+      rc_frame_drop <= 1'b0;
       tx_overrun_event <= 1'b0;
       line_free <= '0;
     end else begin
       slot_settled <= slot_ready && !slot_reached;
       launch <= slot_launch || rc_start;
-      rc_frame_pop <= rc_start;
+      rc_frame_pop <= rc_start || rc_discard;
+      rc_frame_drop <= rc_discard;
       tx_overrun_event <= slot_reached && tx_enable && engine_taken;
 
       if (slot_launch) begin
@@ -226,7 +248,7 @@ module dispatcher (
         rc_cached <= 1'b0;
         rc_fetch_step <= '0;
       end else begin
-        if (rc_start) begin
+        if (rc_start || rc_discard) begin
           rc_cached <= 1'b0;
         end else if (rc_fetch_step == 3'd4) begin
           rc_cached <= 1'b1;

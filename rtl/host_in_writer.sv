@@ -24,6 +24,7 @@ module host_in_writer (
   output logic [10:0] rc_frame_bytes,
   output logic [8:0]  rc_frame_start,
   input  logic        rc_frame_pop,
+  input  logic        rc_frame_drop,
   input  logic        rc_frame_done,
   output logic [9:0]  rc_free_words,
 
@@ -269,12 +270,13 @@ module host_in_writer (
       if (rc_frame_pop) begin
         queue_head <= queue_head + 4'd1;
       end
-      if (rc_frame_done) begin
+      // a dropped head is never sent, so it is done as it leaves the queue; the engine is idle then
+      if (rc_frame_done || rc_frame_drop) begin
         queue_done     <= queue_done + 4'd1;
         rc_release_ptr <= done_frame.start + 10'(done_words);
       end
       rc_free_words         <= 10'd512 - rc_used;
-      rc_length_error_event <= rc_end && length_bad;
+      rc_length_error_event <= (rc_end && length_bad) || rc_frame_drop;
     end
   end
 

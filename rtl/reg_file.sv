@@ -60,7 +60,6 @@ module reg_file
   input  logic              integrated_event,
   input  logic              window_late_load_event,
   input  logic              tx_overrun_event,
-  input  logic [2:0]        late_drop_event,
   input  logic              rc_length_error_event,
   output logic              host_irq,
 
@@ -198,14 +197,16 @@ module reg_file
   assign ca_offset           = setting[CA_OFFSET];
 
   // events
+  // bits 11 to 8 are not stored in the base revision and read 0
   logic [12:0] event_set;
   logic [12:0] event_clear;
   logic [12:0] event_flags;
+  logic [7:0]  event_low;
+  logic        event_rc_length;
 
   assign event_set = {
     rc_length_error_event,
-    1'b0,
-    late_drop_event,
+    4'd0,
     tx_overrun_event,
     window_late_load_event,
     integrated_event,
@@ -220,13 +221,17 @@ module reg_file
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_flags <= 13'd0;
-      host_irq    <= 1'b0;
+      event_low       <= 8'd0;
+      event_rc_length <= 1'b0;
+      host_irq        <= 1'b0;
     end else begin
-      event_flags <= (event_flags & ~event_clear) | event_set;
-      host_irq    <= |(event_flags & setting[IRQ_ENABLE][12:0]);
+      event_low       <= (event_low & ~event_clear[7:0]) | event_set[7:0];
+      event_rc_length <= (event_rc_length && !event_clear[12]) || event_set[12];
+      host_irq        <= |(event_flags & setting[IRQ_ENABLE][12:0]);
     end
   end
+
+  assign event_flags = {event_rc_length, 4'd0, event_low};
 
   // counter clears
   logic [2:0][7:0] clear_select;

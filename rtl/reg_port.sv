@@ -29,13 +29,27 @@ module reg_port (
   } phase_t;
 
   // core reset as seen from clk_reg
+  logic core_reset_view;
   logic core_ready;
 
   reset_sync u_core_reset_view (
     .clk       (clk_reg),
     .rst_in_n  (core_rst_in_n),
     .scan_mode (scan_mode),
-    .rst_out_n (core_ready)
+    .rst_out_n (core_reset_view)
+  );
+
+  // the view falls at any moment with rst_core_n, so the handshake takes it as data only through two clk_reg
+  // stages, and the phase, the acknowledge and the read data always see one value of it at an edge. the request
+  // level is cleared by the view itself as a reset, so that no request reaches a core that has already left a
+  // short reset before the synchronized view falls.
+  sync_2ff #(
+    .RESET_VALUE (1'b0)
+  ) u_core_ready_sync (
+    .clk   (clk_reg),
+    .rst_n (reg_rst_n),
+    .d     (core_reset_view),
+    .q     (core_ready)
   );
 
   // acknowledge into clk_reg
@@ -63,37 +77,43 @@ module reg_port (
     end
   end
 
-  // an acknowledge still crossing when the core reset comes is dropped, so the
-  // request is sent again once the core has left reset
+  // an acknowledge that arrives once the core reset is seen is dropped, so the request is sent again after the reset
   assign acknowledge_rise = acknowledge_synced && !acknowledge_previous && core_ready;
 
   // transfer phase
   phase_t phase;
   logic   request_level;
+  logic   request_reset_n;
 
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
-      phase         <= IDLE;
-      request_level <= 1'b0;
-      reg_ack       <= 1'b0;
+      phase   <= IDLE;
+      reg_ack <= 1'b0;
     end else begin
-      request_level <= 1'b0;
       if (phase == IDLE) begin
         if (reg_req) begin
-          phase         <= SENT;
-          request_level <= core_ready;
+          phase <= SENT;
         end
       end else if (phase == SENT) begin
         if (acknowledge_rise) begin
           phase   <= ACKED;
           reg_ack <= 1'b1;
-        end else begin
-          request_level <= core_ready;
         end
       end else if (!reg_req && !acknowledge_synced) begin
         phase   <= IDLE;
         reg_ack <= 1'b0;
       end
+    end
+  end
+
+  // request level, raised from the cycle after a request is taken until its acknowledge
+  assign request_reset_n = reg_rst_n && core_reset_view;
+
+  always_ff @(posedge clk_reg or negedge request_reset_n) begin
+    if (!request_reset_n) begin
+      request_level <= 1'b0;
+    end else begin
+      request_level <= core_ready && ((phase == IDLE && reg_req) || (phase == SENT && !acknowledge_rise));
     end
   end
 

@@ -72,8 +72,7 @@ module rx_port
 
   // counters and events
   output logic [127:0]               counters,
-  input  logic [7:0]                 counter_clear,
-  output logic                       late_drop_event
+  input  logic [7:0]                 counter_clear
 );
 
   localparam logic [31:0] CRC_RESIDUE = 32'hDEBB_20E3;
@@ -500,7 +499,5 @@ module rx_port
   end
 
   assign counters = count;
-
-  assign late_drop_event = 1'b0;
 
 endmodule

@@ -75,7 +75,7 @@ module ttes
   output logic [7:0]  scan_out
 );
 
-  localparam int WINDOW_ENTRIES = RX_WINDOWS + 2;
+  localparam int WINDOW_ENTRIES = 2 * RX_WINDOWS;
 
   // resets
   logic rst_n;
@@ -137,7 +137,6 @@ module ttes
   logic       integrated_event;
   logic       window_late_load_event;
   logic       tx_overrun_event;
-  logic [2:0] late_drop_event;
   logic       rc_length_error_event;
 
   // register port
@@ -243,7 +242,6 @@ module ttes
     .integrated_event       (integrated_event),
     .window_late_load_event (window_late_load_event),
     .tx_overrun_event       (tx_overrun_event),
-    .late_drop_event        (late_drop_event),
     .rc_length_error_event  (rc_length_error_event),
     .host_irq               (host_irq),
     .window_table_req       (window_table_req),
@@ -358,6 +356,7 @@ module ttes
     .rst_n              (rst_n),
     .scan_en            (scan_en),
     .time_base          (time_base),
+    .schedule_enable    (schedule_enable),
     .load_valid         (load_valid),
     .load_link          (load_link),
     .load_open_time     (load_open_time),
@@ -559,8 +558,7 @@ module ttes
       .pcf_transparent_clock (pcf_transparent_clock[channel]),
       .pcf_timestamp         (pcf_timestamp[channel]),
       .counters              (counters[channel]),
-      .counter_clear         (counter_clear[channel]),
-      .late_drop_event       (late_drop_event[channel])
+      .counter_clear         (counter_clear[channel])
     );
   end
 
@@ -606,6 +604,7 @@ module ttes
   logic [10:0] rc_frame_bytes;
   logic [8:0]  rc_frame_start;
   logic        rc_frame_pop;
+  logic        rc_frame_drop;
   logic        rc_frame_done;
 
   buffer_manager u_buffer_manager (
@@ -634,6 +633,7 @@ module ttes
     .rc_frame_bytes        (rc_frame_bytes),
     .rc_frame_start        (rc_frame_start),
     .rc_frame_pop          (rc_frame_pop),
+    .rc_frame_drop         (rc_frame_drop),
     .rc_frame_done         (rc_frame_done),
     .rc_free_words         (rc_free_words),
     .staging_read_en       (staging_read_en),
@@ -741,6 +741,7 @@ module ttes
     .rc_frame_bytes          (rc_frame_bytes),
     .rc_frame_start          (rc_frame_start),
     .rc_frame_pop            (rc_frame_pop),
+    .rc_frame_drop           (rc_frame_drop),
     .launch                  (launch),
     .launch_rc               (launch_rc),
     .launch_addr             (launch_addr),

@@ -7,6 +7,7 @@ module window_bank
   input  logic                                 rst_n,
   input  logic                                 scan_en,
   input  logic [47:0]                          time_base,
+  input  logic                                 schedule_enable,
 
   // loading from the window loader
   input  logic                                 load_valid,
@@ -44,6 +45,7 @@ module window_bank
   logic [WINDOW_ENTRIES-1:0] publish_done;
   logic [WINDOW_ENTRIES-1:0] opening;
   logic [WINDOW_ENTRIES-1:0] closing;
+  logic [WINDOW_ENTRIES-1:0] dropping;
   logic [WINDOW_ENTRIES-1:0] ready;
   logic [WINDOW_ENTRIES-1:0] load_select;
 
@@ -73,12 +75,14 @@ module window_bank
   end
 
   // compare with next local time
+  // a clear of schedule_enable drops the windows loaded ahead, so that a restart waits only for the open ones
   // a closed entry rests three cycles, so that a query up to two cycles after the close still finds its link and open time,
   // and an entry is not reloaded before its close time is published
   always_comb begin
     for (int e = 0; e < WINDOW_ENTRIES; e++) begin
       opening[e] = occupied[e] && time_base >= entry_open_time[e] && time_base < entry_close_time[e];
       closing[e] = occupied[e] && time_base >= entry_close_time[e];
+      dropping[e] = occupied[e] && !schedule_enable && time_base < entry_open_time[e];
       ready[e] = !occupied[e] && cooldown[e] == 2'd0 && !publish_pending[e];
     end
   end
@@ -96,7 +100,7 @@ module window_bank
         cooldown[e] <= 2'd0;
       end
     end else begin
-      occupied <= (occupied | load_select) & ~closing;
+      occupied <= (occupied | load_select) & ~closing & ~dropping;
       window_open <= opening;
       for (int e = 0; e < WINDOW_ENTRIES; e++) begin
         if (closing[e]) begin

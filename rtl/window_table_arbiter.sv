@@ -84,14 +84,81 @@ module window_table_arbiter
   logic       take_access;
   logic       take_write;
 
-  // an accepted decision is done one cycle before its port's next slot, so its write-back always lands there.
+  // decision order
+  // a port's request rises a fixed two cycles after its frame's last word, so request age is end order. a waiting
+  // decision is taken only when no older one waits, and requests that rise together go in channel order.
+  logic [2:0] request_seen;
+  logic [2:0] decision_waiting;
+  logic [2:0] decision_arrival;
+  logic [2:0] decision_blocked;
+  logic       a_before_b;
+  logic       a_before_c;
+  logic       b_before_c;
+  logic       a_before_b_now;
+  logic       a_before_c_now;
+  logic       b_before_c_now;
+
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      decision_waiting[p] = decision_req[p] && !decision_done[p] && !decision_issue[p] && !decision_read[p]
+                            && !decision_decide[p];
+      decision_arrival[p] = decision_req[p] && !request_seen[p];
+    end
+
+    a_before_b_now = a_before_b;
+    a_before_c_now = a_before_c;
+    b_before_c_now = b_before_c;
+    if (decision_arrival[0]) begin
+      a_before_b_now = decision_arrival[1] || !decision_waiting[1];
+      a_before_c_now = decision_arrival[2] || !decision_waiting[2];
+    end else begin
+      if (decision_arrival[1]) begin
+        a_before_b_now = decision_waiting[0];
+      end
+      if (decision_arrival[2]) begin
+        a_before_c_now = decision_waiting[0];
+      end
+    end
+    if (decision_arrival[1]) begin
+      b_before_c_now = decision_arrival[2] || !decision_waiting[2];
+    end else if (decision_arrival[2]) begin
+      b_before_c_now = decision_waiting[1];
+    end
+
+    decision_blocked[0] = (decision_waiting[1] && !a_before_b_now) || (decision_waiting[2] && !a_before_c_now);
+    decision_blocked[1] = (decision_waiting[0] && a_before_b_now) || (decision_waiting[2] && !b_before_c_now);
+    decision_blocked[2] = (decision_waiting[0] && a_before_c_now) || (decision_waiting[1] && b_before_c_now);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_seen <= '0;
+      a_before_b <= 1'b1;
+      a_before_c <= 1'b1;
+      b_before_c <= 1'b1;
+    end else begin
+      request_seen <= decision_req;
+      a_before_b <= a_before_b_now;
+      a_before_c <= a_before_c_now;
+      b_before_c <= b_before_c_now;
+    end
+  end
+
+  // an accepted decision is done one cycle before the next turn of its slot, so its write-back always lands there.
   // a port still holds its decision request in the cycle of its done.
   // at a slot 3, the decisions in their first three cycles are the only ones whose write-back is still to come.
+  // a port's link-row read keeps its own slot, since a 64-byte frame needs its row by its last word. the oldest
+  // waiting decision takes any port slot that no write-back or read holds, so the decisions behind it are not held
+  // up by one port's reads. the write-back of a decision lands four cycles after it in the same slot, so the bypass
+  // below still covers every decision whose write-back a read can miss.
+  logic decision_slot;
+
   always_comb begin
     take_writeback = |decision_accept;
+    decision_slot = !shared_turn && !take_writeback && !(|(port_turn & header_req));
     for (int p = 0; p < 3; p++) begin
       take_header[p] = port_turn[p] && !take_writeback && header_req[p];
-      take_decision[p] = port_turn[p] && !take_writeback && !header_req[p] && decision_req[p] && !decision_done[p];
+      take_decision[p] = decision_slot && decision_waiting[p] && !decision_blocked[p];
       decision_conflict[p] = (decision_issue[p] || decision_read[p] || decision_decide[p]) && decision_link[p] == register_row[LINK_BITS-1:0];
     end
     register_blocked = register_write && register_row[8:7] == RECORD_ROWS && |decision_conflict;

@@ -65,7 +65,7 @@ reason = "held in clk_core from the command's completion until the next request;
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
-reason = "outside reset pins, released through two-flop reset synchronizers"
+reason = "outside reset pins, released through two-flop reset synchronizers; the assertion of rst_core_n reaches clk_reg asynchronously at u_reg_port.u_core_reset_view, whose output clears u_reg_port.request_level as an asynchronous reset and enters the handshake's clk_reg logic as data only through the two-flop synchronizer u_reg_port.u_core_ready_sync"
 
 [[crossing]]
 scheme = "other"
@@ -104,6 +104,13 @@ name = "sram_input_from_reset_flop"
 build = "openroad -no_init -no_splash -exit tests/faults/sram_input_reset.tcl"
 command = "make check_sram CHECK_DB=build/ttes/3_place.odb"
 says = "whose reset is not tied high"
+needs = ["build/ttes/3_place.odb"]
+
+[[fault]]
+name = "reset_view_as_data"
+build = "openroad -no_init -no_splash -exit tests/faults/reset_view_as_data.tcl"
+command = "make check_reset_view CHECK_DB=build/ttes/3_place.odb"
+says = "take the core reset view as data"
 needs = ["build/ttes/3_place.odb"]
 
 [[fault]]

@@ -30,6 +30,8 @@ sdc = ["constraints/ttes_shift.sdc"]
 [frozen]
 start = "build/ttes/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["*event_late_drop*"]
+reason = "the revision's three late-drop status flip-flops are new sinks that join existing clock leaves beside each channel's window-closed register, as the revision is required to add them; no tree cell is added, moved or removed"
 
 [[goal]]
 figure = "eco_cells"

@@ -113,8 +113,13 @@ module ttes_tb;
   bit core_reset_seen = 0;
   bit reg_reset_seen = 0;
 
-  always @(negedge rst_core_n)
+  // a reset pulse between two core edges restarts the count as a longer one does
+  bit core_reset_pulsed = 0;
+
+  always @(negedge rst_core_n) begin
     core_reset_seen = 1;
+    core_reset_pulsed = 1;
+  end
 
   always @(negedge rst_reg_n)
     reg_reset_seen = 1;
@@ -153,10 +158,13 @@ module ttes_tb;
     clk_core = 1'b0;
     #(period_ns / 2.0);
     forever begin
-      if (rst_core_n === 1'b1)
-        core_edges++;
-      else
+      if (rst_core_n !== 1'b1)
         core_edges = 0;
+      else if (core_reset_pulsed)
+        core_edges = 1;
+      else
+        core_edges++;
+      core_reset_pulsed = 0;
       cycle = core_edges - 2;
       clk_core = 1'b1;
       #(period_ns / 2.0);
@@ -340,11 +348,35 @@ module ttes_tb;
     end
   end
 
+  // the register port sees a core reset at the second clk_reg edge after its assertion, or at the third when the
+  // assertion lies in the setup window of the first, taken here as the last 0.5 ns before it
+  real core_fall_ns = -1.0e9;
+  int reg_ack_rises = 0;
+
+  always @(negedge rst_core_n)
+    core_fall_ns = $realtime;
+
+  function automatic int reg_edge_at(real t);
+    return int'($floor((t - 13.37) / 40.0 + 1.0e-6));
+  endfunction
+
+  function automatic int edges_after_fall(real t);
+    return reg_edge_at(t) - reg_edge_at(core_fall_ns);
+  endfunction
+
+  function automatic int edges_allowed();
+    real first_edge;
+    first_edge = 13.37 + 40.0 * real'(reg_edge_at(core_fall_ns) + 1);
+    return first_edge - core_fall_ns < 0.5 ? 3 : 2;
+  endfunction
+
   always @(posedge reg_ack) begin
     if (reg_reset_seen) begin
       reg_ack_rise_ns = $realtime;
-      if (rst_core_n !== 1'b1)
-        fail("reg_ack rose during the core reset");
+      reg_ack_rises++;
+      if ((rst_core_n !== 1'b1 || cycle < 0) && edges_after_fall($realtime) > edges_allowed())
+        fail($sformatf("reg_ack rose at clk_reg edge %0d after the core reset's assertion, before the core had left reset",
+                       edges_after_fall($realtime)));
     end
   end
 
@@ -539,9 +571,27 @@ module ttes_tb;
   int expected_counts [3][9];
   int order_finish [3];
   int order_latest = -1000;
+  bit order_strict = 0;
+  int order_last = -1;
 
   function automatic void count(Copy copy, int outcome);
     expected_counts[copy.channel][outcome]++;
+  endfunction
+
+  bit copies_decided_in_order = 1;
+
+  // first copy in decision order
+  function automatic int first_decided(Copy copies [$]);
+    int best;
+    best = 0;
+    foreach (copies[i]) begin
+      if (copies[i].start < 0)
+        return -1;
+      if (copies[i].finish < copies[best].finish ||
+          copies[i].finish == copies[best].finish && copies[i].channel < copies[best].channel)
+        best = i;
+    end
+    return copies[best].channel;
   endfunction
 
   function automatic Delivery expect_frame(string name, bytes_t data, bit rate_constrained, bit late, int link, int mode, Copy copies[$]);
@@ -559,6 +609,10 @@ module ttes_tb;
     entry.mode = mode;
     entry.copies = copies;
     entry.name = name;
+
+    // the first copy decided is delivered, unless it can be lost to an overflow
+    if (mode == ONE_OF && copies_decided_in_order)
+      entry.want_channel = first_decided(copies);
     expected[tag] = entry;
     return entry;
   endfunction
@@ -748,6 +802,9 @@ module ttes_tb;
       fail($sformatf("frame %s delivered from channel %0d, which carried no valid copy left", entry.name, ch));
       return;
     end
+    if (entry.want_channel >= 0 && ch != entry.want_channel)
+      fail($sformatf("frame %s delivered from channel %0d, but its copy on channel %0d was decided first", entry.name, ch,
+                     entry.want_channel));
     if (entry.mode != EACH && entry.delivered > 0) begin
       fail($sformatf("frame %s delivered twice (channels %0d and %0d)", entry.name, entry.seen_channel, ch));
       return;
@@ -758,6 +815,12 @@ module ttes_tb;
       fail($sformatf("frame %s from channel %0d delivered out of order", entry.name, ch));
     if (copy.finish + 24 < order_latest)
       fail($sformatf("frame %s delivered after a frame that ended %0d cycles later", entry.name, order_latest - copy.finish));
+
+    // decision order across links
+    if (order_strict && 4 * copy.finish + ch <= order_last)
+      fail($sformatf("frame %s from channel %0d, last word in cycle %0d, delivered after a frame decided later", entry.name, ch,
+                     copy.finish + 1));
+    order_last = 4 * copy.finish + ch;
     order_finish[ch] = copy.finish;
     if (copy.finish > order_latest)
       order_latest = copy.finish;
@@ -957,6 +1020,10 @@ module ttes_tb;
   int tt_sent = 0;
   int rc_sent = 0;
   bit rc_check_earliest = 1;
+  int last_slot_cycles [$];
+  int head_walk_ends = 0;
+  int head_since = -1000;
+  RcFrame rc_dropped [$];
 
   function automatic void plan_launches(longint start, longint cluster, longint offsets [$], int lengths [$], int addresses [$],
                                         bit pcf [$], int cycles);
@@ -973,6 +1040,8 @@ module ttes_tb;
         launch.pcf = pcf[i];
         launch.skip = launch.match_cycle <= last_end;
         slot_times.push_back(launch.slot_time);
+        if (i == offsets.size() - 1)
+          last_slot_cycles.push_back(launch.match_cycle);
         if (!launch.skip)
           last_end = launch.match_cycle + 5 + words_of(launch.length) - 1;
         launches.push_back(launch);
@@ -982,8 +1051,38 @@ module ttes_tb;
   function automatic void clear_transmit_plan();
     launches.delete();
     slot_times.delete();
+    last_slot_cycles.delete();
     busy_from.delete();
     busy_to.delete();
+  endfunction
+
+  // a released head that has not started through two ends of the walk fits no gap, and leaves the queue unsent once no
+  // frame is being sent
+  function automatic void rc_head_walk();
+    RcFrame head;
+    logic [31:0] difference;
+    bit sending;
+    if (rc_expected.size() == 0) begin
+      head_walk_ends = 0;
+      return;
+    end
+    head = rc_expected[0];
+    difference = 32'(local_time(cycle)) - 32'(rc_release[head.link]);
+    if (!tx_on || !schedule_on || difference[31] || cycle < head_since + 6 || cycle < head.queued_cycle + 6) begin
+      head_walk_ends = 0;
+      return;
+    end
+    foreach (last_slot_cycles[i])
+      if (last_slot_cycles[i] == cycle && head_walk_ends < 2)
+        head_walk_ends++;
+    sending = tx_in_frame > 0 || launches.size() > 0 && launch_due(launches[0]) && cycle >= launches[0].match_cycle;
+    if (head_walk_ends == 2 && !sending) begin
+      head.dropped_cycle = cycle;
+      rc_dropped.push_back(rc_expected.pop_front());
+      rc_words_queued -= words_of(head.data.size());
+      head_walk_ends = 0;
+      head_since = cycle;
+    end
   endfunction
 
   function automatic bytes_t launch_bytes(Launch launch, int first_cycle);
@@ -1069,10 +1168,17 @@ module ttes_tb;
         return;
       end
     end
+    foreach (rc_dropped[i])
+      if (data == rc_dropped[i].data) begin
+        fail($sformatf("rate-constrained frame of link %0d left in cycle %0d, after it was due to be dropped in cycle %0d",
+                       rc_dropped[i].link, tx_start, rc_dropped[i].dropped_cycle));
+        return;
+      end
     if (rc_expected.size() > 0 && data == rc_expected[0].data) begin
       frame = rc_expected.pop_front();
       rc_words_queued -= words_of(length);
       rc_sent++;
+      head_since = cycle;
       t = local_time(tx_start - 5);
       if (!tx_on && !(control_pending && control_next[2]) && tx_start - 5 > control_ack_cycle ||
           tx_on && tx_start - 5 < tx_request_cycle)
@@ -1083,6 +1189,7 @@ module ttes_tb;
           !(control_pending && rc_allowed(frame.link, t, length, control_next[1])))
         fail($sformatf("rate-constrained frame of link %0d started at %0d ns against its release, line or slot", frame.link, t));
       if (rc_check_earliest && tx_on && tx_on_cycle + 20 < tx_start - 6 && frame.queued_cycle + 20 < tx_start - 6 &&
+          head_since + 20 < tx_start - 6 &&
           previous_end + 10 < tx_start - 6 && control_ack_cycle + 2 < tx_start - 6 && !control_pending &&
           rc_allowed(frame.link, local_time(tx_start - 6), length, schedule_on))
         fail($sformatf("rate-constrained frame of link %0d started at %0d ns, later than allowed", frame.link, t));
@@ -1130,6 +1237,7 @@ module ttes_tb;
           void'(launches.pop_front());
         if (launches.size() > 0 && !launches[0].taken && cycle >= launches[0].match_cycle)
           launch_snapshot(launches[0]);
+        rc_head_walk();
         if (launches.size() > 0 && launch_due(launches[0]) && cycle > launches[0].match_cycle + 15 && tx_in_frame == 0) begin
           fail($sformatf("no frame at the ports for the slot at %0d ns", launches[0].slot_time));
           void'(launches.pop_front());
@@ -1193,10 +1301,14 @@ module ttes_tb;
         expected_counts[ch][n] = 0;
     end
     order_latest = -1000;
+    order_last = -1;
     host_synced = 0;
     host_kind = 0;
     rc_expected.delete();
+    rc_dropped.delete();
     rc_words_queued = 0;
+    head_walk_ends = 0;
+    head_since = -1000;
     clear_transmit_plan();
     schedule_on = 0;
     tx_on = 0;
@@ -1284,6 +1396,8 @@ module ttes_tb;
     table_write(TABLE_RC, 2 * link + 1, 64'(32'(release_time)));
     rc_bag[link] = bag;
     rc_release[link] = release_time;
+    if (rc_expected.size() > 0 && rc_expected[0].link == link)
+      head_since = cycle;
   endtask
 
   task automatic wait_transmit_idle(int limit = 30000);
@@ -1304,7 +1418,7 @@ module ttes_tb;
     real limit_us;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    limit_us = 1500.0;
+    limit_us = test_name == "errors" ? 3000.0 : 1500.0;
     fork
       begin
         #(limit_us * 1000.0);

@@ -169,6 +169,7 @@ package ttes_tb_pkg;
     int seen_channel;
     bit intact = 1;
     int missing_outcome = DUPLICATE;
+    int want_channel = -1;
     string name;
   endclass
 
@@ -211,6 +212,7 @@ package ttes_tb_pkg;
     bytes_t data;
     int link;
     int queued_cycle;
+    int dropped_cycle;
   endclass
 
 endpackage

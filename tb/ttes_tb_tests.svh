@@ -396,6 +396,18 @@
     reg_write(REG_EVENT, EVENT_ALL);
     reg_write(REG_INCREMENT, 32'h0008_B216);
     case_end();
+
+    case_begin("G9 event bits 11 to 8");
+    reg_expect(REG_EVENT, 32'h0, 32'h0000_0F00);
+    reg_write(REG_EVENT, 32'h0000_0F00);
+    reg_expect(REG_EVENT, 32'h0, 32'h0000_0F00);
+    reg_write(REG_IRQ_ENABLE, 32'h0000_0F00);
+    irq_expect(0);
+    reg_write(REG_EVENT, 32'hFFFF_FFFF);
+    reg_expect(REG_EVENT, 32'h0, 32'hFFFF_FFFF);
+    irq_expect(0);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    case_end();
   endtask
 
   // cycle of the next cs_due interrupt, which is then cleared
@@ -468,6 +480,18 @@
   task automatic test_errors();
     int lengths [$];
     int start;
+    int first;
+    int second;
+    int total;
+    int begun;
+    int offsets_c [8];
+    int words_list [$];
+    int start_a [$];
+    int start_b [$];
+    bytes_t frames [$];
+    Copy copies_a [$];
+    Copy copies_b [$];
+    Copy copies_c [$];
     int seen;
     int frames_before;
     int deliveries;
@@ -478,6 +502,13 @@
     Delivery entry;
     Delivery entries [$];
     bytes_t data;
+    int row_start;
+    int offset_b;
+    int offset [3];
+    int runts;
+    int runt_words;
+    logic [31:0] frame_errors;
+    logic [31:0] overflows;
 
     case_begin("E1 setup");
     reg_write(REG_CT_MARKER, marker);
@@ -740,6 +771,188 @@
     reg_expect(REG_EVENT, event_before);
     reg_expect(REG_STATUS, status_before);
     case_end();
+
+    case_begin("E13 copies decided in the order their last words are held");
+
+    // the copy of F on A is within the skew of F on C but not of G, so it is a duplicate only when decided before G
+    table_write(TABLE_WINDOW, 3, link_row(1, 1, 9'h0A5, 48'h0));
+    table_write(TABLE_WINDOW, 128 + 3, record_row(16'd200, 48'h0));
+    table_write(TABLE_WINDOW, 1, link_row(1, 1, 9'h0A5, 48'h0));
+    table_write(TABLE_WINDOW, 128 + 1, record_row(16'd0, 48'h0));
+    core_reset();
+    reg_write(REG_CT_MARKER, marker);
+    control(RX_ENABLE);
+    check(cycle < 4800, $sformatf("setup ran to cycle %0d", cycle));
+    order_strict = 1;
+    data = data_frame(160, marker, ct_id(3, 9'h0A5), new_tag());
+    copies.delete();
+    copies.push_back(send(2, data, 4866));
+    copies.push_back(send(0, data, 4879));
+    entry = expect_frame("E13 frame F", data, 1, 0, 3, ONE_OF, copies);
+    entry.want_channel = 2;
+    check(copies[1].ts - copies[0].ts == 113, $sformatf("copies of F stamped %0d ns apart", copies[1].ts - copies[0].ts));
+    void'(send_delivered("E13 frame G behind F on C", 2, data_frame(64, marker, ct_id(3, 9'h0A5), new_tag()), 4906, 1, 0, 3));
+    void'(send_delivered("E13 link 1 behind F on A", 0, data_frame(64, marker, ct_id(1, 9'h0A5), new_tag()), 4919, 1, 0, 1));
+    for (int ch = 0; ch < 3; ch++)
+      lane_free[ch] = 4960;
+    wait_cycle(4960);
+    settle();
+    check_counters();
+    order_strict = 0;
+    case_end();
+
+    case_begin("E14 copies of one link ending cycles apart, and host_out in decision order");
+    table_write(TABLE_WINDOW, 17, link_row(1, 1, 9'h0A5, 48'h0));
+    table_write(TABLE_WINDOW, 128 + 17, record_row(16'd1000, 48'h0));
+    table_write(TABLE_WINDOW, 18, link_row(1, 1, 9'h0A5, 48'h0));
+    table_write(TABLE_WINDOW, 128 + 18, record_row(16'd0, 48'h0));
+    order_strict = 1;
+    order_last = -1;
+
+    // two copies of a link 17 frame end up to three cycles apart, and a frame of link 18 on the third channel ends
+    // between them. the frames of link 17 are further apart than its skew.
+    for (int pair = 0; pair < 3; pair++)
+      for (int apart = -3; apart <= 3; apart++) begin
+        first = pair == 2 ? 1 : 0;
+        second = pair == 0 ? 1 : 2;
+        start = place_all(23, 150) + 3;
+        data = data_frame(64 + 4 * pair, marker, ct_id(17, 9'h0A5), new_tag());
+        copies.delete();
+        copies.push_back(send(first, data, start));
+        copies.push_back(send(second, data, start + apart));
+        entry = expect_frame($sformatf("E14 link 17 on channels %0d and %0d, %0d cycles apart", first, second, apart), data, 1, 0,
+                             17, ONE_OF, copies);
+        entry.want_channel = apart < 0 ? second : first;
+        void'(send_delivered($sformatf("E14 link 18 on channel %0d beside them", 3 - first - second), 3 - first - second,
+                             data_frame(64 + 4 * pair, marker, ct_id(18, 9'h0A5), new_tag()), start + 1, 1, 0, 18));
+      end
+    settle(8000);
+    check_counters();
+
+    // A carries the frames in order, B in swapped pairs and C up to three cycles off A, so that the first copy comes
+    // from every channel and copies of different links end in the same or neighbouring cycles
+    for (int link = 19; link < 25; link++) begin
+      table_write(TABLE_WINDOW, link, link_row(1, 1, 9'h0A5, 48'h0));
+      table_write(TABLE_WINDOW, 128 + link, record_row(16'd300, 48'h0));
+    end
+    offsets_c = '{-1, 1, -2, 0, -3, 0, 0, 0};
+    words_list.delete();
+    for (int k = 0; k < 48; k++)
+      words_list.push_back(16 + (k * 7) % 5);
+    total = 0;
+    foreach (words_list[k])
+      total += words_list[k] + 3;
+    start = place_all(total + 6, 60) + 3;
+    start_a.delete();
+    start_b.delete();
+    begun = start;
+    foreach (words_list[k]) begin
+      start_a.push_back(begun);
+      begun += words_list[k] + 3;
+    end
+    begun = start;
+    foreach (words_list[k]) begin
+      start_b.push_back(0);
+    end
+    foreach (words_list[k]) begin
+      start_b[k ^ 1] = begun;
+      begun += words_list[k ^ 1] + 3;
+    end
+    frames.delete();
+    foreach (words_list[k])
+      frames.push_back(data_frame(4 * words_list[k], marker, ct_id(19 + k % 6, 9'h0A5), new_tag()));
+    copies_a.delete();
+    copies_b.delete();
+    copies_c.delete();
+    foreach (words_list[k]) begin
+      copies_a.push_back(send(0, frames[k], start_a[k]));
+      copies_c.push_back(send(2, frames[k], start_a[k] + offsets_c[k % 8]));
+    end
+
+    // a lane's frames are queued in the order they start
+    foreach (words_list[k])
+      copies_b.push_back(send(1, frames[k ^ 1], start_b[k ^ 1]));
+    foreach (words_list[k]) begin
+      copies = {copies_a[k], copies_b[k ^ 1], copies_c[k]};
+      void'(expect_frame($sformatf("E14 back-to-back frame %0d", k), frames[k], 1, 0, 19 + k % 6, ONE_OF, copies));
+    end
+    settle(8000);
+    check_counters();
+    order_strict = 0;
+    case_end();
+
+    case_begin("E15 line rate on every channel at every relative phase");
+
+    // each channel carries a link of its own, so every copy is decided and delivered. frames follow every 77 cycles,
+    // the 672 ns of a 64-byte frame at 1 Gb/s in whole cycles, and 77 is odd, so eight frames meet each phase of the
+    // four-cycle table slots twice. B's offset runs up and down in turn, so that its spacing stays within a cycle of 77.
+    for (int link = 40; link < 43; link++) begin
+      table_write(TABLE_WINDOW, link, link_row(1, 1, 9'h0A5, 48'h0));
+      table_write(TABLE_WINDOW, 128 + link, record_row(16'd200, 48'h0));
+    end
+    order_strict = 1;
+    order_last = -1;
+    start = place_all(16, 100);
+    for (int offset_c = 0; offset_c < 16; offset_c++) begin
+      row_start = start;
+      for (int step = 0; step < 16; step++) begin
+        offset_b = offset_c % 2 == 0 ? step : 15 - step;
+        offset = '{0, offset_b, offset_c};
+        for (int f = 0; f < 8; f++) begin
+          for (int ch = 0; ch < 3; ch++)
+            void'(send_delivered($sformatf("E15 frame %0d on channel %0d, B at +%0d, C at +%0d", f, ch, offset_b, offset_c), ch,
+                                 data_frame(64, marker, ct_id(40 + ch, 9'h0A5), new_tag()), start + offset[ch], 1, 0, 40 + ch));
+          start += 77;
+        end
+      end
+
+      // the next row is queued while this one runs
+      wait_cycle(row_start);
+    end
+    for (int ch = 0; ch < 3; ch++)
+      lane_free[ch] = start + 20;
+    wait_cycle(start);
+    settle();
+    check_counters();
+    order_strict = 0;
+    case_end();
+
+    case_begin("E16 short frames back to back on A beside decided frames on B and C");
+    order_strict = 1;
+    order_last = -1;
+    start = place_all(16, 40) + 20;
+    for (int k = 0; k < 48; k++) begin
+      void'(send_delivered($sformatf("E16 frame %0d on channel B", k), 1, data_frame(64, marker, ct_id(41, 9'h0A5), new_tag()),
+                           start + 40 * k + k % 5, 1, 0, 41));
+      void'(send_delivered($sformatf("E16 frame %0d on channel C", k), 2, data_frame(64, marker, ct_id(42, 9'h0A5), new_tag()),
+                           start + 40 * k + 20 + k % 7, 1, 0, 42));
+    end
+    begun = start - 12;
+    runts = 0;
+    while (begun < start + 40 * 48 + 30) begin
+      runt_words = 3 + runts % 13;
+      data = data_frame(64, marker, ct_id(40, 9'h0A5), new_tag());
+      while (data.size() > 4 * runt_words)
+        void'(data.pop_back());
+      copy = send(0, data, begun);
+      begun += runt_words;
+      runts++;
+    end
+    lane_free[0] = begun + 4;
+    settle();
+
+    // a short frame on A is a frame error, or an overflow where A's own queue is full at its first word
+    reg_read(REG_COUNTERS + 16'(FRAME_ERROR), frame_errors);
+    reg_read(REG_COUNTERS + 16'(OVERFLOW), overflows);
+    check(frame_errors[15:0] + overflows[15:0] == 16'(runts),
+          $sformatf("%0d short frames on A counted as %0d frame errors and %0d overflows", runts, frame_errors[15:0],
+                    overflows[15:0]));
+    $display("E16 %0d short frames on A: %0d frame errors, %0d overflows", runts, frame_errors[15:0], overflows[15:0]);
+    expected_counts[0][FRAME_ERROR] = int'(frame_errors[15:0]);
+    expected_counts[0][OVERFLOW] = int'(overflows[15:0]);
+    check_counters();
+    order_strict = 0;
+    case_end();
   endtask
 
   // sustained workload
@@ -801,6 +1014,9 @@
     case_end();
 
     case_begin("L2 traffic");
+
+    // a copy on A can overflow while host_out is busy, and then a later copy is delivered
+    copies_decided_in_order = 0;
     first = base + 20;
     for (int j = 0; j < frames; j++) begin
       copies.delete();
@@ -882,6 +1098,9 @@
     longint start_time;
     int base;
     int began;
+    int first_end;
+    int first_cycles [$];
+    int drop_cycles [$];
     int stalled;
     longint offsets [$];
     int lengths [$];
@@ -1109,12 +1328,15 @@
     host_send(host_rc_frame(7, data_frame(1518, marker, ct_id(7, 9'h0F0), new_tag())));
     reg_write(REG_CLUSTER_CYCLE, 32'd1_000_000_000);
     reg_write(REG_SLOT_COUNT, 32'd1);
+    start_time = local_time(cycle + 150);
+    reg_write(REG_SCHED_START_LO, 32'(start_time));
     control(TX_ENABLE | SCHEDULE_ENABLE);
+    check(local_time(cycle) < start_time, "schedule enabled after its start time");
     offsets = {9000};
     lengths = {64};
     addresses = {4};
     pcf = {0};
-    plan_launches(0, 1_000_000_000, offsets, lengths, addresses, pcf, 1);
+    plan_launches(start_time, 1_000_000_000, offsets, lengths, addresses, pcf, 1);
     host_drain();
     wait_transmit_idle();
     check(tt_sent == began + 1, $sformatf("%0d slot frames sent, expected 1", tt_sent - began));
@@ -1150,6 +1372,143 @@
     table_expect(TABLE_RC, 17, 64'(32'(rc_release[8])), 64'hFFFF_FFFF);
     control(32'h0);
     case_end();
+
+    case_begin("T9 rate-constrained head that fits no gap");
+
+    // slots 6000 ns apart leave no gap for a 1518-byte frame's 12304 ns, so the head is dropped after the walk reaches
+    // slot 1 twice. a write to its rows, and a clear of tx_enable, start the count again.
+    core_reset();
+    control(TX_ENABLE);
+    rc_link_setup(0, 0, 0);
+    rc_link_setup(1, 0, 0);
+    host_send(host_tt_frame(0, data_frame(64, marker, ct_id(56, 9'h0F0), new_tag())));
+    host_drain();
+    offsets = {0, 6000};
+    lengths = {64, 64};
+    addresses = {0, 0};
+    pcf = {0, 0};
+    foreach (offsets[i])
+      table_write(TABLE_SCHEDULE, i, slot_row(pcf[i], lengths[i], addresses[i], offsets[i]));
+    reg_write(REG_SLOT_COUNT, 32'd2);
+    reg_write(REG_CLUSTER_CYCLE, 32'd12000);
+    reg_write(REG_EVENT, EVENT_ALL);
+    start_time = local_time(cycle + 1150);
+    reg_write(REG_SCHED_START_LO, 32'(start_time));
+    reg_write(REG_SCHED_START_HI, 32'(start_time >> 32));
+    control(TX_ENABLE | SCHEDULE_ENABLE);
+    plan_launches(start_time, 12000, offsets, lengths, addresses, pcf, 9);
+    began = rc_sent;
+
+    // cluster cycles in which each part's head first meets slot 1, and in which it is dropped
+    first_cycles = {0, 2, 5};
+    drop_cycles = {1, 4, 7};
+    for (int part = 0; part < 3; part++) begin
+      host_send(host_rc_frame(0, data_frame(1518, marker, ct_id(0, 9'h0F0), new_tag())));
+      host_send(host_rc_frame(1, data_frame(64, marker, ct_id(1, 9'h0F0), new_tag())));
+      host_drain();
+      first_end = reach_cycle(start_time + 12000 * first_cycles[part] + 6000);
+      check(cycle + 20 < first_end, $sformatf("frames of part %0d queued after the walk reached slot 1", part));
+      wait_cycle(first_end + 200);
+      reg_expect(REG_TX_RC_FREE, 32'd116, 32'hFFFF);
+      if (part == 1)
+        rc_link_setup(0, 0, 0);
+      if (part == 2) begin
+        control(SCHEDULE_ENABLE);
+        control(TX_ENABLE | SCHEDULE_ENABLE);
+      end
+      rc_drop_expect(reach_cycle(start_time + 12000 * drop_cycles[part] + 6000), part);
+      wait_transmit_idle();
+      check(rc_sent == began + part + 1, $sformatf("%0d frames of link 1 sent, expected %0d", rc_sent - began, part + 1));
+      reg_expect(REG_TX_RC_FREE, 32'd512, 32'hFFFF);
+      table_expect(TABLE_RC, 1, 64'h0, 64'hFFFF_FFFF);
+    end
+    control(TX_ENABLE);
+    wait_cycles(100);
+    reg_expect(REG_EVENT, 32'h0, EVENT_ALL);
+    clear_transmit_plan();
+    control(32'h0);
+    case_end();
+
+    case_begin("T10 frame queued behind a dropped head");
+
+    // slots 10000 ns apart leave gaps of 9328 ns, too short for the 1518-byte head and long enough for the 100-byte frame
+    // behind it. link 0's BAG would push a frame of its own past the next slot, had the drop moved its release.
+    rc_link_setup(0, 9500, 0);
+    rc_link_setup(1, 0, 0);
+    offsets = {0, 10000};
+    lengths = {64, 64};
+    addresses = {0, 0};
+    pcf = {0, 0};
+    foreach (offsets[i])
+      table_write(TABLE_SCHEDULE, i, slot_row(pcf[i], lengths[i], addresses[i], offsets[i]));
+    reg_write(REG_SLOT_COUNT, 32'd2);
+    reg_write(REG_CLUSTER_CYCLE, 32'd20000);
+    reg_write(REG_EVENT, EVENT_ALL);
+    start_time = local_time(cycle + 1150);
+    reg_write(REG_SCHED_START_LO, 32'(start_time));
+    reg_write(REG_SCHED_START_HI, 32'(start_time >> 32));
+    control(TX_ENABLE | SCHEDULE_ENABLE);
+    plan_launches(start_time, 20000, offsets, lengths, addresses, pcf, 8);
+    for (int part = 0; part < 2; part++) begin
+      host_send(host_rc_frame(0, data_frame(1518, marker, ct_id(0, 9'h0F0), new_tag())));
+      host_send(host_rc_frame(1 - part, data_frame(100, marker, ct_id(1 - part, 9'h0F0), new_tag())));
+      host_drain();
+
+      // cluster cycle whose slot 1 the head meets first
+      began = 0;
+      while (reach_cycle(start_time + 20000 * began + 10000) < cycle + 20)
+        began++;
+      first_end = reach_cycle(start_time + 20000 * (began + 1) + 10000);
+      wait_cycle(first_end - 200);
+      reg_expect(REG_TX_RC_FREE, 32'd107, 32'hFFFF);
+      reg_expect(REG_EVENT, 32'h0, EVENT_RC_LENGTH_ERROR);
+      stalled = rc_sent;
+      poll_event(EVENT_RC_LENGTH_ERROR, 400, seen_from, seen_at);
+      check(seen_at >= 0, $sformatf("part %0d: the head that fits no gap was not dropped", part));
+      reg_write(REG_EVENT, EVENT_RC_LENGTH_ERROR);
+      if (part == 0)
+        table_expect(TABLE_RC, 1, 64'h0, 64'hFFFF_FFFF);
+
+      // the frame behind leaves in the gap after the drop
+      wait_cycle(reach_cycle(start_time + 20000 * (began + 2)) + 40);
+      check(rc_sent == stalled + 1,
+            $sformatf("part %0d: the frame of link %0d behind the dropped head was not sent in the gap after the drop", part,
+                      1 - part));
+      wait_transmit_idle();
+      wait_cycle(reach_cycle(start_time + 20000 * (began + 2) + 10000) + 60);
+      reg_expect(REG_EVENT, 32'h0, EVENT_RC_LENGTH_ERROR);
+      reg_expect(REG_TX_RC_FREE, 32'd512, 32'hFFFF);
+    end
+    table_expect(TABLE_RC, 1, 64'(32'(rc_release[0])), 64'hFFFF_FFFF);
+    control(TX_ENABLE);
+    clear_transmit_plan();
+    control(32'h0);
+    case_end();
+  endtask
+
+  // the drop leaves the queue once the slot frame sent at the second end of the walk has left the ports
+  task automatic rc_drop_expect(int walk_end, int part);
+    logic [31:0] value;
+    bit seen;
+    wait_cycle(walk_end - 200);
+    reg_expect(REG_TX_RC_FREE, 32'd116, 32'hFFFF);
+    reg_expect(REG_EVENT, 32'h0, EVENT_RC_LENGTH_ERROR);
+    wait_cycle(walk_end - 60);
+    seen = 0;
+    while (!seen && cycle < walk_end + 120) begin
+      reg_read(REG_EVENT, value);
+      seen = (value & EVENT_RC_LENGTH_ERROR) != 0;
+      if (seen && reg_ack_cycle < walk_end + 20)
+        fail($sformatf("part %0d: head dropped by cycle %0d, before the slot frame reached in cycle %0d had left", part,
+                       reg_ack_cycle, walk_end));
+      if (!seen && reg_request_cycle > walk_end + 24)
+        fail($sformatf("part %0d: head not dropped by cycle %0d, once the slot frame reached in cycle %0d had left", part,
+                       reg_request_cycle, walk_end));
+    end
+    reg_read(REG_TX_RC_FREE, value);
+    check(value[15:0] == 16'd496 || value[15:0] == 16'd512,
+          $sformatf("part %0d: TX_RC_FREE reads %0d after the drop", part, value[15:0]));
+    reg_write(REG_EVENT, EVENT_RC_LENGTH_ERROR);
   endtask
 
   // windows and redundancy
@@ -1523,6 +1882,79 @@
     end
     check_counters();
     case_end();
+
+    case_begin("W9 windows that open as as many others close");
+
+    // the windows of links 8 to 15 open as those of links 0 to 7 close, so the bank must load them while the others are
+    // still open. the tables are written before the reset, which keeps them.
+    for (int link = 0; link < 16; link++)
+      table_write(TABLE_WINDOW, link, link_row(1, 0, 9'h0B7, '1));
+    for (int i = 0; i < 16; i++)
+      table_write(TABLE_WINDOW, 256 + i, window_row(i, 3000, i < 8 ? 1000 : 4000));
+    core_reset();
+    reg_write(REG_CT_MARKER, marker);
+    reg_write(REG_WINDOW_COUNT, 32'd16);
+    reg_write(REG_CLUSTER_CYCLE, 32'd40000);
+    start_time = local_time(cycle + 3450);
+    reg_write(REG_SCHED_START_LO, 32'(start_time));
+    reg_write(REG_SCHED_START_HI, 32'(start_time >> 32));
+    control(RX_ENABLE | SCHEDULE_ENABLE);
+    check(cycle + 128 < reach_cycle(start_time + 1000), "the first windows open too soon after schedule_enable");
+    for (int n = 0; n < 3; n++) begin
+      k = reach_cycle(start_time + 40000 * n + 4000);
+      void'(frame_at($sformatf("W9 link 15 in cluster cycle %0d", n), 0, 15, k + 9, 0));
+      void'(frame_at($sformatf("W9 link 14 in cluster cycle %0d", n), 1, 14, k + 9, 0));
+      void'(frame_at($sformatf("W9 link 13 in cluster cycle %0d", n), 2, 13, k + 9, 0));
+      void'(frame_at($sformatf("W9 link 12 in cluster cycle %0d", n), 0, 12, k + 26, 0));
+    end
+    wait_cycle(reach_cycle(start_time + 80000 + 7000));
+    settle();
+    check_counters();
+    reg_expect(REG_EVENT, 32'h0, EVENT_WINDOW_LATE_LOAD);
+    control(RX_ENABLE);
+    case_end();
+
+    case_begin("W10 schedule restarted on a shifted grid");
+
+    // the clear comes once cycle 0's windows have closed, with cycle 1's loaded ahead, and the restart two cluster cycles
+    // on puts link 0's window at 3000 to 6000 ns of the old grid. link 0's row is set back to no window before each
+    // start, so that a copy outside every window is out of window and not late.
+    table_write(TABLE_WINDOW, 0, link_row(1, 0, 9'h0B7, '1));
+    table_write(TABLE_WINDOW, 128, record_row(16'h0, 48'h0));
+    start_time = local_time(cycle + 400);
+    reg_write(REG_SCHED_START_LO, 32'(start_time));
+    reg_write(REG_SCHED_START_HI, 32'(start_time >> 32));
+    control(RX_ENABLE | SCHEDULE_ENABLE);
+    k = stamp_cycle(start_time + 1500);
+    starts = '{k, k + 2, -1};
+    void'(copies_at("W10 link 0 in cycle 0", 0, starts, ONE_OF));
+    wait_cycle(reach_cycle(start_time + 7000) + 20);
+    control(RX_ENABLE);
+    table_write(TABLE_WINDOW, 0, link_row(1, 0, 9'h0B7, '1));
+    ts = start_time + 80000 + 2000;
+    reg_write(REG_SCHED_START_LO, 32'(ts));
+    reg_write(REG_SCHED_START_HI, 32'(ts >> 32));
+    control(RX_ENABLE | SCHEDULE_ENABLE);
+    check(cycle + 200 < reach_cycle(start_time + 40000 + 1000), "the restart came after the dropped windows' open time");
+
+    // cycle 1 of the old grid, where the dropped windows lay, and the old window's start in cycle 2
+    copy = send_counted(0, data_frame(64, marker, ct_id(0, 9'h0B7), new_tag()), stamp_cycle(start_time + 40000 + 1500),
+                        OUT_OF_WINDOW);
+    copy = send_counted(1, data_frame(64, marker, ct_id(0, 9'h0B7), new_tag()), stamp_cycle(start_time + 40000 + 3500),
+                        OUT_OF_WINDOW);
+    copy = send_counted(2, data_frame(64, marker, ct_id(0, 9'h0B7), new_tag()), stamp_cycle(start_time + 80000 + 1500),
+                        OUT_OF_WINDOW);
+    k = stamp_cycle(start_time + 80000 + 3500);
+    starts = '{k, k + 1, k + 3};
+    void'(copies_at("W10 link 0 in the first window of the new grid", 0, starts, ONE_OF));
+    wait_cycle(reach_cycle(start_time + 80000 + 7000));
+    settle();
+    check_counters();
+    table_expect(TABLE_WINDOW, 128, record_row(16'h0, 48'(ts + 1000)));
+    table_expect(TABLE_WINDOW, 0, link_row(1, 0, 9'h0B7, 48'(ts + 4000)));
+    reg_expect(REG_EVENT, 32'h0, EVENT_WINDOW_LATE_LOAD);
+    control(RX_ENABLE);
+    case_end();
   endtask
 
   // core reset alone
@@ -1532,14 +1964,20 @@
     int start;
     int latency;
     int beat_at_reset;
-    int ack_before;
+    bit completed;
+    int rises_before;
+    int waited;
+    int outcomes [2];
     real request_ns;
+    real rise_offset;
     logic [31:0] value;
+    logic [31:0] taken;
     Delivery entry;
     Copy copy;
     bytes_t data;
     HostFrame long_frame;
     int delays [$];
+    logic [63:0] row;
 
     case_begin("C1 setup");
     reg_write(REG_CT_MARKER, marker);
@@ -1632,14 +2070,15 @@
         end
       join_none
       wait (reg_open);
-      request_ns = $realtime;
       wait_cycles(delays[i]);
       core_reset_assert();
-      ack_before = reg_ack_rise_ns > request_ns;
       wait_cycles(3);
       core_reset_release();
       wait (side_done);
-      reg_expect(REG_CT_MARKER, ack_before ? 32'h0 : value);
+
+      // an acknowledge that the port took before it saw the reset ends the transfer, and the write is lost with the reset
+      completed = reg_ack_rise_ns < core_fall_ns || edges_after_fall(reg_ack_rise_ns) <= edges_allowed();
+      reg_expect(REG_CT_MARKER, completed ? 32'h0 : value);
       reg_expect(REG_CONTROL, 32'h0, 32'h1F);
     end
     case_end();
@@ -1702,6 +2141,132 @@
     settle();
     check_counters();
     case_end();
+
+    case_begin("C8 reset swept across the acknowledge");
+
+    // each transfer starts at the same phase of both clocks, which repeats every 87 clk_reg periods, so the first one,
+    // without a reset, gives the edge at which the acknowledge rises. the reset then moves across it in 2 ns steps.
+    for (int kind = 0; kind < 2; kind++) begin
+      rise_offset = 0.0;
+      outcomes = '{0, 0};
+      for (int step = -61; step <= 40; step++) begin
+        value = 32'hC8C8_0000 | 32'(kind << 8) | 32'(step & 8'hFF);
+        if (kind == 1)
+          reg_write(REG_CT_MARKER, marker);
+        rises_before = reg_ack_rises;
+        do
+          @(posedge clk_reg);
+        while ((reg_edge_at($realtime) + 1) % 87 != 0);
+        #1.0;
+        side_done = 0;
+        fork
+          begin
+            if (kind == 0)
+              reg_write(REG_CT_MARKER, value);
+            else
+              reg_read(REG_CT_MARKER, taken);
+            side_done = 1;
+          end
+        join_none
+        wait (reg_open);
+        request_ns = $realtime;
+        if (step == -61) begin
+          wait (side_done);
+          rise_offset = reg_ack_rise_ns - request_ns;
+          if (kind == 1)
+            check(taken === marker, $sformatf("CT_MARKER reads 0x%08h with no reset", taken));
+          continue;
+        end
+        #(rise_offset + 2.0 * step);
+        rst_core_n = 1'b0;
+        core_reset_model();
+        wait_cycles(5);
+        core_reset_release();
+        waited = 0;
+        while (!side_done && waited < 3000) begin
+          @(posedge clk_core);
+          waited++;
+        end
+        if (!side_done) begin
+          fail($sformatf("register port hung after a core reset %0.1f ns from the acknowledge", 2.0 * step));
+          finish_run();
+        end
+        repeat (3) @(posedge clk_reg);
+        check(reg_ack_rises - rises_before == 1,
+              $sformatf("reg_ack rose %0d times in one transfer, reset %0.1f ns from the acknowledge", reg_ack_rises - rises_before,
+                        2.0 * step));
+        completed = reg_ack_rise_ns < core_fall_ns || edges_after_fall(reg_ack_rise_ns) <= edges_allowed();
+        outcomes[completed]++;
+        if (step > 0)
+          check(reg_ack_rise_ns > request_ns + rise_offset - 0.01 && reg_ack_rise_ns < request_ns + rise_offset + 0.01,
+                $sformatf("reg_ack rose %0.1f ns after the request, not at %0.1f ns, with a reset %0.1f ns from the acknowledge",
+                          reg_ack_rise_ns - request_ns, rise_offset, 2.0 * step));
+        if (kind == 0) begin
+          reg_read(REG_CT_MARKER, taken);
+          if (taken !== (completed ? 32'h0 : value))
+            fail($sformatf("CT_MARKER reads 0x%08h after a write of 0x%08h %s, with a reset %0.1f ns from the acknowledge", taken,
+                           value, completed ? "acknowledged before the port saw the reset" : "acknowledged after the reset",
+                           2.0 * step));
+        end else if (taken !== (completed ? marker : 32'h0)) begin
+          fail($sformatf("a read of CT_MARKER %s returned 0x%08h, with a reset %0.1f ns from the acknowledge",
+                         completed ? "acknowledged before the port saw the reset" : "acknowledged after the reset", taken,
+                         2.0 * step));
+        end
+      end
+      if (kind == 0)
+        $display("C8 %0d writes ended by an acknowledge the port took before it saw the reset, %0d executed after it",
+                 outcomes[1], outcomes[0]);
+      else
+        $display("C8 %0d reads ended by an acknowledge the port took before it saw the reset, %0d executed after it",
+                 outcomes[1], outcomes[0]);
+    end
+    case_end();
+
+    case_begin("C9 request raised across a short core reset");
+
+    // rst_core_n is low for 2 ns, ending 0.5 ns to 38.5 ns before the clk_reg edge that takes the request, which rises
+    // 1 ns after the edge before it. the table command finds the address and data written before the reset cleared, so
+    // it must write zeros to schedule row 0 and leave row 9, which the cleared registers pointed at, as it was.
+    for (int kind = 0; kind < 2; kind++)
+      for (int step = 0; step < 20; step++) begin
+        row = {11'h0, 21'($urandom), 32'($urandom)} | 64'h1;
+        table_write(TABLE_SCHEDULE, 0, row);
+        table_write(TABLE_SCHEDULE, 9, ~row & 64'h001F_FFFF_FFFF_FFFF);
+        reg_write(REG_TABLE_DATA_LO, 32'hC9C9_0000 | 32'(step));
+        reg_write(REG_CT_MARKER, marker);
+        value = 32'hC9C9_0100 | 32'(step);
+        rises_before = reg_ack_rises;
+        @(posedge clk_reg);
+        request_ns = $realtime + 80.0;
+        #1.0;
+        fork
+          begin
+            #(76.5 - 2.0 * step);
+            rst_core_n = 1'b0;
+            core_reset_model();
+            #2.0;
+            rst_core_n = 1'b1;
+          end
+        join_none
+        if (kind == 0)
+          reg_write(REG_TABLE_CMD, 32'd1);
+        else
+          reg_write(REG_CT_MARKER, value);
+        check(reg_ack_rises - rises_before == 1,
+              $sformatf("reg_ack rose %0d times for a request taken %0.1f ns after a 2 ns core reset", reg_ack_rises - rises_before,
+                        request_ns - core_fall_ns - 2.0));
+        wait_cycle(0);
+        if (kind == 0) begin
+          table_expect(TABLE_SCHEDULE, 0, 64'h0);
+          table_expect(TABLE_SCHEDULE, 9, ~row & 64'h001F_FFFF_FFFF_FFFF);
+        end else begin
+          reg_read(REG_CT_MARKER, taken);
+          check(taken === value, $sformatf("CT_MARKER reads 0x%08h after a write of 0x%08h taken %0.1f ns after a 2 ns core reset",
+                                           taken, value, request_ns - core_fall_ns - 2.0));
+        end
+        reg_expect(REG_CONTROL, 32'h0, 32'h1F);
+      end
+    case_end();
   endtask
 
   // register-port reset alone
@@ -1746,6 +2311,7 @@
     longint start_time;
     bit acknowledged;
     logic [31:0] taken;
+    int waited;
 
     case_begin("P1 setup and traffic");
     reg_write(REG_CT_MARKER, marker);
@@ -1835,6 +2401,44 @@
     check_counters();
     check(tt_sent > 20, $sformatf("only %0d slot frames were sent", tt_sent));
     control(RX_ENABLE);
+    case_end();
+
+    case_begin("P4 request held high as the register-port reset ends");
+
+    // the request rises during the reset and is taken at the first clk_reg edge after it. the read before it leaves the
+    // ID in the core's read data, so a stale acknowledge would return it.
+    reg_write(REG_CA_OFFSET, 32'h0000_4A4A);
+    for (int kind = 0; kind < 4; kind++) begin
+      reg_read(REG_ID, value);
+      new_value = kind < 2 ? 32'h0000_4A4A : 32'h0000_5B5B | 32'(kind);
+      @(posedge clk_core);
+      #1.0;
+      rst_reg_n = 1'b0;
+      reg_open = 1;
+      reg_req = 1'b1;
+      reg_we = kind >= 2;
+      reg_addr = REG_CA_OFFSET;
+      reg_wdata = new_value;
+      repeat (2) @(posedge clk_reg);
+      #(7.0 + 10.0 * (kind % 2));
+      rst_reg_n = 1'b1;
+      waited = 0;
+      do begin
+        @(posedge clk_reg);
+        waited++;
+      end while (reg_ack !== 1'b1 && waited < 100);
+      taken = reg_rdata;
+      reg_req <= #1.0 1'b0;
+      do begin
+        @(posedge clk_reg);
+        waited++;
+      end while (reg_ack !== 1'b0 && waited < 200);
+      reg_open = 0;
+      check(waited < 100, "no acknowledge for a request held high as the register-port reset ended");
+      if (kind < 2)
+        check(taken === 32'h0000_4A4A, $sformatf("a read taken as the register-port reset ended returned 0x%08h", taken));
+      reg_expect(REG_CA_OFFSET, new_value);
+    end
     case_end();
   endtask
 

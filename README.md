@@ -13,32 +13,29 @@ staging.
 
 ![routed layout](runs/final.png)
 
-Both revisions are **signed off**. The base's whole sign-off run (`signoff run
-signoff/ttes.toml --record`, runs/seventh_pass_signoff.txt, runs/signoff.csv)
-reads SIGNOFF PASS, 30 groups passed and four not applicable (frozen,
-rebuilt, levels, record). It is the seventh routed pass: the RTL of commit
-65c0d26 (the frozen RTL with its two later changes) built to GDS by the flow
-of commit 423a895 (`make gds`), which the later commits up to this README's
-keep unchanged (they add records only), judged by `signoff run` version
-1.6d. Setup +0.258 ns at slow, hold +0.0149 ns at fast, no pin over a slew,
-load or fanout limit, clock-pin slew at most 90.105 ps at typical, DRC, LVS,
-routing, extraction, antennas, IR drop, gate-level simulation, equivalence
-and the bench with its mutants and coverage all pass (runs/seventh_pass.rst).
-The project's own checks pass on its final database as well: clock skew and
-the window-closed leaves (`make check_clock`), scan shift, floorplan and
-SRAM inputs, and the four-state reset check on the RTL. Both revisions also pass
-sign-off's release bars (`signoff run --release`, runs/release_signoff.txt).
+**Neither revision of the current RTL is signed off yet.** The RTL was changed
+after the seventh routed pass to mend four faults that failing bench cases
+showed (redundancy decisions out of end order, a rate-constrained frame that
+fits no gap between slots holding the queue, the core reset reaching the
+register handshake as data, windows loaded late when as many open as close) and
+to give the late-frame drop revision its three status flip-flops, with the
+review of those repairs (doc/design_review.rst, rows D1 to D4 and S7 to S17).
+The bench, coverage and mutants pass on the new RTL, and the Murphi models pass
+with the new decision order. Its layout, the eighth pass (runs/eighth_pass.rst),
+has reached the global route stage so far; the detailed route and the closing
+rounds, the ECO on it and both whole sign-off runs are still to come. The
+picture and the layout figures below are those of the seventh pass.
 
-The late-frame drop revision (the ECO: `eco/late_drop_rtl.patch` and its
-gate edit, `make eco_gds`) is routed on that base's final database, and its
-whole sign-off run (`signoff run signoff/ttes_eco.toml --record`,
-runs/eco_signoff.txt, runs/signoff.csv) reads SIGNOFF PASS as well, 31
-groups passed: 75 cells added or moved (at most 300), ports, pins, pin
-order, outline and clock tree unchanged, setup +0.2536 ns, hold +0.0195 ns,
-no pin over a limit (runs/eco.rst, Run on the seventh pass). Its project
-checks (macro places, clock, scan shift) pass, and both revisions' hand-off
-views were written (`make handoff_views` for each, the two steps of `make
-handoff`), each abstract passing its pin check. What is still open is listed below.
+The seventh pass, the RTL of commit 65c0d26 built by the flow of commit
+423a895, read SIGNOFF PASS in both revisions (`signoff run
+signoff/ttes.toml --record` and `signoff run signoff/ttes_eco.toml
+--record`, runs/seventh_pass_signoff.txt, runs/eco_signoff.txt,
+runs/signoff.csv), and both passed sign-off's release bars
+(runs/release_signoff.txt). It is kept as the record of what the flow
+closes; its RTL is no longer the current one. The flow of that pass is
+unchanged; the ECO's gate edit (`eco/late_drop_edit.tcl`) now also adds the
+three flip-flops and has not yet run on a routed base. The ECO scripts at
+commit ffa1c7b are those that the seventh pass's ECO ran.
 
 ## Release 1.0
 
@@ -50,32 +47,33 @@ this README replace it.
 
 ## Targets and results
 
-Figures come from the seventh pass's whole sign-off run (RTL of 65c0d26,
-flow of 423a895, `signoff run signoff/ttes.toml --record`), unless the row
-names another run. "CI" is `.ci/run`. Records of the runs are in
-[runs/](runs/).
+Layout figures come from the seventh pass's whole sign-off run (RTL of
+65c0d26, flow of 423a895, `signoff run signoff/ttes.toml --record`), unless
+the row names another run; that RTL is not the current one, so "met" there
+is met on the seventh pass only. Bench and synthesis figures are of the current
+RTL. "CI" is `.ci/run`. Records of the runs are in [runs/](runs/).
 
 | target | required | measured | run | state |
 | --- | --- | --- | --- | --- |
-| core clock, setup at slow 1.08 V 125 C | 8.70 ns, 0.26 ns uncertainty, 5% OCV | +0.258 ns (worst: `u_rx_staging_c` read data to the host output word) | seventh pass | met |
-| hold, every corner | 0.05 ns uncertainty | +0.116 ns slow, +0.091 ns typical, +0.0149 ns fast, both modes | seventh pass, timing groups (runs/seventh_pass.rst) | met |
-| register-port clock and crossings | 40 ns, asynchronous | crossings, constraints and exceptions pass in both modes | seventh pass | met |
-| receive throughput | at least 3678 Mb/s per channel | 3678.2 Mb/s | bench `workload`, seventh pass and CI | met in RTL simulation |
-| transmit latency, slot to first word | at most 6 cycles, spread 0 | 5 cycles, spread 0 | bench `workload`, seventh pass and CI | met in RTL simulation |
-| utilization at RTL freeze | 52% | 51.9% on the L-shaped core of the 2645 x 1890 um die (die 4.999 mm2) | CI; seventh pass goals | met |
-| global route | no overflow | 0 overflow | seventh pass | met |
-| size | about 32,000 cells (ceiling 64,000) | 57,404 synthesized cells at `RX_WINDOWS` 8 | seventh pass | above the estimate, within the ceiling |
-| static IR drop | 3% per rail | 0.324% VDD, 0.259% VSS, fed only at the assumed strap crossings (599 VDD and 595 VSS points); power 94.9 mW at typical | seventh pass | met |
-| gate-level simulation | every run, 4 starts, both netlists | 16 of 16 items pass | seventh pass | met |
-| RTL check, equivalence | the final netlist matches the RTL; proved | pass | seventh pass | met |
-| DRC (kit's deck) | clean | 0 markers of 862 rules; SRAMs as black boxes, density not checked | seventh pass | met |
-| LVS, routing check and extraction | clean | 0 opens, 0 shorts; every net wired and extracted | seventh pass | met |
-| antennas, router check | clean | pass | seventh pass | met |
-| slew, capacitance, fanout | Liberty limits, 300 fF, 8 | no pin over any limit; worst SRAM output 54.83 fF at slow | seventh pass | met |
-| clock-pin slew | 150 ps at typical | 90.105 ps, 0 of 9,323 pins over | seventh pass | met |
-| port-register skew | within 0.5 ns of the mean | 0.223 ns | seventh pass | met |
-| clock insertion and skew | own bound: registers within 0.30 ns of the mean; SRAMs about 0.3 ns early | mean 1.757 ns at slow, registers 1.517 to 1.975 ns; SRAMs 0.209 to 0.389 ns early, 0.298 ns on average | seventh pass, `make check_clock` on its final database | met |
-| late-frame drop ECO | at most 300 cells added or moved, frozen ports, pins, outline and tree; the base's targets | 75 cells added or moved (sign-off's count), 0 changes to ports, pins, pin order, outline and tree; setup +0.2536 ns, hold +0.115 / +0.091 / +0.0195 ns; no slew, load or fanout miss; clock-pin slew 90.105 ps; DRC, LVS, gatesim, IR (0.324%) pass; macro places, clock and scan shift checks pass | ECO on the seventh pass, `signoff run signoff/ttes_eco.toml --record` (runs/eco.rst, runs/eco_signoff.txt) | met |
+| core clock, setup at slow 1.08 V 125 C | 8.70 ns, 0.26 ns uncertainty, 5% OCV | +0.258 ns (worst: `u_rx_staging_c` read data to the host output word) | seventh pass | met on the seventh pass |
+| hold, every corner | 0.05 ns uncertainty | +0.116 ns slow, +0.091 ns typical, +0.0149 ns fast, both modes | seventh pass, timing groups (runs/seventh_pass.rst) | met on the seventh pass |
+| register-port clock and crossings | 40 ns, asynchronous | crossings, constraints and exceptions pass in both modes | seventh pass | met on the seventh pass |
+| receive throughput | at least 3678 Mb/s per channel | 3678.2 Mb/s | bench `workload` on the current RTL, CI | met in RTL simulation |
+| transmit latency, slot to first word | at most 6 cycles, spread 0 | 5 cycles, spread 0 | bench `workload` on the current RTL, CI | met in RTL simulation |
+| utilization at RTL freeze | 52% | 51.9% on the L-shaped core of the 2645 x 1890 um die (die 4.999 mm2) at freeze; 54.1% for the current RTL on the same outline | seventh pass goals; eighth pass placement | met at freeze; the outline stays as fixed then |
+| global route | no overflow | 0 overflow | seventh pass | met on the seventh pass |
+| size | about 32,000 cells (ceiling 64,000) | 62,191 synthesized cells at `RX_WINDOWS` 8 (57,404 on the seventh pass) | eighth pass synthesis | above the estimate, within the ceiling |
+| static IR drop | 3% per rail | 0.324% VDD, 0.259% VSS, fed only at the assumed strap crossings (599 VDD and 595 VSS points); power 94.9 mW at typical | seventh pass | met on the seventh pass |
+| gate-level simulation | every run, 4 starts, both netlists | 16 of 16 items pass | seventh pass | met on the seventh pass |
+| RTL check, equivalence | the final netlist matches the RTL; proved | pass | seventh pass | met on the seventh pass |
+| DRC (kit's deck) | clean | 0 markers of 862 rules; SRAMs as black boxes, density not checked | seventh pass | met on the seventh pass |
+| LVS, routing check and extraction | clean | 0 opens, 0 shorts; every net wired and extracted | seventh pass | met on the seventh pass |
+| antennas, router check | clean | pass | seventh pass | met on the seventh pass |
+| slew, capacitance, fanout | Liberty limits, 300 fF, 8 | no pin over any limit; worst SRAM output 54.83 fF at slow | seventh pass | met on the seventh pass |
+| clock-pin slew | 150 ps at typical | 90.105 ps, 0 of 9,323 pins over | seventh pass | met on the seventh pass |
+| port-register skew | within 0.5 ns of the mean | 0.223 ns | seventh pass | met on the seventh pass |
+| clock insertion and skew | own bound: registers within 0.30 ns of the mean; SRAMs about 0.3 ns early | mean 1.757 ns at slow, registers 1.517 to 1.975 ns; SRAMs 0.209 to 0.389 ns early, 0.298 ns on average | seventh pass, `make check_clock` on its final database | met on the seventh pass |
+| late-frame drop ECO | at most 300 cells added or moved, frozen ports, pins, outline and tree; the base's targets | 75 cells added or moved (sign-off's count), 0 changes to ports, pins, pin order, outline and tree; setup +0.2536 ns, hold +0.115 / +0.091 / +0.0195 ns; no slew, load or fanout miss; clock-pin slew 90.105 ps; DRC, LVS, gatesim, IR (0.324%) pass; macro places, clock and scan shift checks pass | ECO on the seventh pass, `signoff run signoff/ttes_eco.toml --record` (runs/eco.rst, runs/eco_signoff.txt), an edit that added no flip-flop | met on the seventh pass; the edit with the three flip-flops not yet run |
 
 ## What is closed and what is open
 
@@ -87,17 +85,28 @@ runs/seventh_pass.rst.
 Closed:
 
 * Specification, interface, integration notes, floorplan and the design review
-  table (`doc/`), with the RTL freeze at 7d4a3bd and its two later changes in
-  the specification.
-* Murphi models of redundancy management (`make model`), the Python reference
-  model and the case files it writes.
-* RTL of every unit at full size, `RX_WINDOWS` 8 from the first synthesis count.
-* Self-checking testbench of eight runs; mutants (28 of 30, 17 of 20) and
-  coverage (100% of lines and branches) in CI. Five mutants survive: two act
-  only with a cycle-length exponent below the specified 13 to 30, one only on
-  a last receive word with no byte enabled, which the interface forbids, and
-  two change no port in any run (a register loaded only in idle cycles, and a
-  valid flag that the first clock edge in reset clears).
+  table (`doc/`), with the RTL freeze at 7d4a3bd and its later changes in the
+  specification (section RTL freeze).
+* Murphi models of redundancy management (`make model`), the pipeline model
+  with the new decision order (6,303,782 states, 196 s, no error; it runs with
+  one link row read in all, since two took it past five minutes), the Python
+  reference model and the case files it writes.
+* RTL of every unit at full size, `RX_WINDOWS` 8 from the first synthesis
+  count, with the repairs of rows D1 to D4 and S7, S16 of the design review.
+* Self-checking testbench of eight runs, with a case for each repair that fails
+  on the seventh pass's RTL (E13 to E15, T9, T10, W9, W10), except C8 and C9 on
+  the register-port reset, which a two-state simulation cannot fail on the old
+  structure (`make check_reset_view` holds that structure instead, and fails
+  on a planted path); mutants (26 of 30, 17 of 20) and coverage (100% of lines
+  and branches) in CI. Seven mutants survive: two act only with a
+  cycle-length exponent below the specified 13 to 30, one only on a last
+  receive word with no byte enabled, which the interface forbids, two change
+  no port in any run (a register loaded only in idle cycles, and a valid flag
+  that the first clock edge in reset clears), and two in the register port's
+  reset handling: the acknowledge edge detector's previous value held at 0,
+  which the core-ready synchronizer's two cycles after a register-port reset
+  hide, and the core-reset view's second stage without reset, which makes the
+  port see a core reset a cycle later and for which no case was found.
 * All 64 gate-level runs (eight runs, four starts, both netlists) pass on the
   routed netlists from the first pass on (sign-off's gatesim, seventh pass),
   since the bench judges outputs only after reset.
@@ -120,19 +129,22 @@ Closed:
   close_size`: sizing and pin swaps on the extraction, drivers near their
   load limit on the extraction one size up, SRAM outputs near theirs
   buffered), fill without decap cells, and the GDS with pins on the label
-  layer. The seventh pass of this flow reads SIGNOFF PASS (above).
+  layer. The seventh pass of this flow reads SIGNOFF PASS (above), on the
+  RTL before the repairs.
 * Sign-off configuration: crossings of the register handshake and both resets,
   scan as inserted, the drop analysis fed only at the assumed chip strap
   crossings (integration notes).
 * The late-frame drop revision's sources: the RTL patch
-  (`eco/late_drop_rtl.patch`), its bench patch with the drop cases
-  (`eco/late_drop_bench.patch`, all nine runs pass on the patched RTL and the
-  drop cases fail on the base RTL), a hand-written gate edit that places on the
-  routed base (`make eco`; signed off, above), and its own sign-off
+  (`eco/late_drop_rtl.patch`, which now adds the three status flip-flops,
+  `EVENT[10:8]`, that the base does not store), its bench patch with the drop
+  cases (`eco/late_drop_bench.patch`; its run `late_drop` is now in the
+  revision's bench configuration, `design_eco.json`, and all nine runs pass on
+  the patched RTL), a hand-written gate edit (`make eco`) that now also adds
+  the three scan flip-flops on the clock leaves beside each channel's
+  window-closed register and after it in its scan chain, and its own sign-off
   configuration (`signoff/ttes_eco.toml`) with the frozen ports, pins, outline
-  and clock tree and the 300-cell goal. The revision's status bits are
-  `EVENT[10:8]`, present in the base and held at 0 there, so it adds no
-  flip-flop.
+  and clock tree (the three new sinks excepted, with the reason) and the
+  300-cell goal. The edit has not yet run on a routed base of the current RTL.
 * Hand-off views (`make handoff`), built for the base's seventh pass: GDS, LEF abstract with
   the L outline and the pin order of the integration notes (held by `make
   check_lef_pins`), Liberty models at slow, typical and fast, each written in
@@ -141,31 +153,37 @@ Closed:
 * The project's own checks, each seen to fail on a bad input: the four-state
   reset simulation, the floorplan and scan check, the SRAM-input check (which
   now passes through the hold repair's delay cells) and the scan shift simulation
-  under sign-off's `faults` check, and the abstract's pin check and the ECO's
+  under sign-off's `faults` check, the reset-view check (`make
+  check_reset_view`, fault `reset_view_as_data`), and the abstract's pin check and the ECO's
   macro-place check by hand on damaged copies, with `faults` entries that run
   when their databases exist. The feed-point list is held to the grid in CI and was seen
   to fail on an edited point.
 
 Open (each in `signoff/pending` with its figure):
 
-* The review's row S4 (windows loaded late when many change at once) is open.
-  Schedules must keep the interface document's load rule: no more than
-  `RX_WINDOWS` windows open at once, the window `RX_WINDOWS` + 2 places earlier
-  in the list closed at least 4 x `RX_WINDOWS` + 16 cycles before a window
-  opens, and a cluster cycle of at least 8 x `WINDOW_COUNT` cycles. A window
-  loaded late sets `EVENT.window_late_load`.
+* The current RTL is not laid out and signed off (`eighth-pass`): the eighth
+  pass has reached the global route stage (runs/eighth_pass.rst). Still to run:
+  detailed route, route repair, the closure and sizing rounds, the GDS, the
+  ECO with its three flip-flops on that database, the hand-off views, both
+  whole sign-off runs and the project's checks on both routed databases. The
+  repairs raised the utilization of the locked outline from 51.9% to 54.1%,
+  and the global route needed 26 extra iterations to reach no overflow (the
+  sixth pass's first global route needed 18); the detailed route will show
+  what that costs.
+* The window loader's rate is a limit that the requirements do not name
+  (review row S8): a schedule must open no more than `RX_WINDOWS` windows
+  within 16 x `RX_WINDOWS` cycles (1.11 us at 8). That rule is sufficient, not
+  necessary; windows shorter than about a microsecond in groups of eight can
+  miss it.
 
-Not run: `make signoff` as one command. Its parts were run one by one on
-the same files: the flow from an empty build folder (`make gds`, stage by
-stage at the thread counts named under Building), the ECO (`make eco_gds ECO_THREADS=6` on
-a copy of the base's final database), both whole sign-off runs, the hand-off
-views and the project's checks. Its recipe lacked the ECO's synthesized
-netlist and patched bench, which the ECO's sign-off reads (they were built
-by `make eco_synth eco_tb` for the run above); `make signoff` now builds
-them first. The release bars
-(`signoff run --release`, which also compares the figures with
-runs/signoff.csv) pass on both revisions: SIGNOFF PASS, 31 groups on the
-base and 32 on the ECO (runs/release_signoff.txt).
+Not run: `make signoff` as one command, on either RTL. For the seventh pass
+its parts were run one by one on the same files: the flow from an empty build
+folder (`make gds`, stage by stage at the thread counts named under
+Building), the ECO (`make eco_gds ECO_THREADS=6` on a copy of the base's final
+database), both whole sign-off runs, the hand-off views and the project's
+checks, and the release bars (`signoff run --release`) passed on both
+revisions (runs/release_signoff.txt). The whole recipe takes about ten hours
+from an empty build folder.
 
 Weaknesses that fail no check, listed so that they are not lost:
 
