@@ -2,6 +2,7 @@ set block [ord::get_db_block]
 set edit_cells {}
 set new_loads {}
 set interrupt_terms {}
+set fanout_limit 8
 # new cells that stand beside the register that drives them, by name
 set beside_driver {}
 
@@ -107,6 +108,17 @@ proc flag_register {name output_name beside} {
     }
     [$inst findITerm $pin] connect $net
   }
+
+  # the leaf must stay within the fanout limit with the new sink
+  set sinks 0
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  if {$sinks > $::fanout_limit} {
+    error "$name: clock leaf [[[$inst findITerm CLK] getNet] getName] would drive $sinks sinks"
+  }
   set chain_net [[$beside findITerm Q] getNet]
   set next ""
   foreach iterm [$chain_net getITerms] {
@@ -200,7 +212,6 @@ load_register "command_rdata\[8\]" [gate late_drop_config_revision sg13g2_or2_1 
 # The kit's fanout limit of 8 binds every net: new loads on a net that would pass it go behind buffers of at
 # most 7 loads each, and where the net would still hold more loads than the limit or than it had, its loads
 # farthest from the driver join the last buffer.
-set fanout_limit 8
 
 proc loads {net} {
   set found {}

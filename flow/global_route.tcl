@@ -70,30 +70,19 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 
-# repair on the routed wire lengths, then the changed nets routed again. Hold is left to the repair on the
-# extracted wires: here it ran 40 minutes for 9 buffers against 1,221 endpoints (fifth pass). A full route
-# after the repair removed the overflow by detours of up to 8.7 mm on nets that span 0.3 mm (slew 17.9 ns),
-# so the changed nets are routed incrementally first. The incremental mode writes no congestion report, so
-# its congestion is also read from the router's warning (global_route_checked); guides through a congested
-# cell are refused by the detailed router (DRT-0352, seventh pass, trial B), so then every net is routed
-# again with 30 congestion iterations, and any overflow left stops the stage. The incremental reroute of
-# the tree with the far leaves split stopped on an edge usage of 65535 against 2,800 (GRT-0229, a count run
-# below zero in the router); the full route then stands in for it as well
-global_route -start_incremental
+# repair on the routed wire lengths, then every net routed again with 50 congestion iterations (30 left 3
+# cells of overflow 1 on the eighth pass), and any overflow left stops the stage. Hold is left to the repair on the extracted wires: here it ran 40 minutes
+# for 9 buffers against 1,221 endpoints (fifth pass). The seventh pass repaired inside the router's
+# incremental mode and then routed every net again, since the incremental reroute stopped or left
+# congestion; on the eighth pass the incremental update stopped inside repair_design itself (GRT-0232,
+# congestion too high) and took the route with it, so the repair runs outside that mode, where a changed
+# net is estimated from its placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 20 -max_utilization 70
 global_connect
 detailed_placement
-if {[catch {global_route_checked $out/reports/5_1_congestion_repair.rpt -end_incremental} congested]} {
-  puts "incremental global route after the repair stopped: $congested"
-  set congested 1
-} else {
-  puts "incremental global route after the repair: $congested congested cells"
-}
-if {$congested} {
-  route $out/reports/5_1_congestion_full.rpt -congestion_iterations 30 -verbose
-  puts "full global route after the repair: 0 congested cells"
-}
+route $out/reports/5_1_congestion_full.rpt -congestion_iterations 50 -verbose
+puts "full global route after the repair: 0 congested cells"
 
 # the stage's figures on the routed wires, taken before the antenna repair: after a long antenna repair the
 # global route was no longer loaded for the estimate (EST-0005, a clock stage trial on the sixth pass)

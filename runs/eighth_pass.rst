@@ -86,3 +86,56 @@ fills 54.1% of the locked L-shaped core (cells 1,234,759 um2 and macros
      - -0.57 / -4.24
      - +0.04
      - -0.98 / -16.53, +0.03
+
+Global route stopped by congestion
+----------------------------------
+
+The first global route of the clock stage's database reached 0 overflow only
+after 26 extra iterations (25 minutes at 8 threads; the sixth pass's first
+route needed 18) and read -3.43 / -882.13 ns setup before repair, the route's
+detours on the crowded layers. The repair that follows runs inside the
+router's incremental mode, and there ``repair_design`` stopped::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+    Error: global_route.tcl, 83 GRT-0232
+
+A route of the same database with no extra iteration (a scratch probe, not in
+the flow) left 11,220 congested cells, on the SRAMs, where only Metal5 passes
+and the grid shares it, and at the SRAMs' pin edges; the logic's own area shows
+none. The repairs' 4,800 cells add to the demand at those edges, since every
+table and buffer path crosses a channel to an SRAM's pins.
+
+Two runs followed, side by side:
+
+* The stage caught the stop inside the incremental repair and meant to repair
+  again on the global route's estimate; but the router's stop had taken the
+  route with it::
+
+      repair in the incremental global route stopped: GRT-0232
+      [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+  The stage now repairs outside the incremental mode from the start, on the
+  first route's estimate (a changed net is estimated from its placement), and
+  then routes every net again with 30 congestion iterations. The seventh pass
+  ended the same way, since its incremental reroute after the repair stopped
+  on GRT-0229 and it routed every net again (runs/seventh_pass.rst).
+* The placer's target density lowered from 0.60 to 0.55, to spread the logic
+  at the SRAMs' pin edges (``PLACE_DENSITY=0.55``, build/ttes_d55, 6 threads).
+  It read -1.25 / -24.62 ns at the clock stage (-0.57 / -4.24 at 0.60), and
+  after 50 minutes its first global route was in its fifth round of extra
+  iterations, where the 0.60 placement's had converged in two rounds and 25
+  minutes (at 8 threads against 6). It was stopped; spreading the logic does
+  not relieve the SRAM edges.
+
+Repaired outside the incremental mode, the stage's repair took -3.43 ns to
+-1.536 / -128.3 ns on its estimate (180 buffers, 441 cells resized; worst
+endpoint ``u_window_bank.publish_pending[8]``, the bank's opening compare
+against the time base), and the full route after it ended its 30 congestion
+iterations with 3 cells of overflow 1, at x 1793 to 1951 um and y 547 to
+1001 um, where the window bank's entries sit between the east SRAMs::
+
+    Error: global_route.tcl, 84 global route left 3 congested cells; see build/ttes/reports/5_1_congestion_full.rpt
+
+The full route after the repair now has 50 congestion iterations. A reroute of
+the stopped stage's database with 50 (a scratch script at 6 threads, not in
+the flow) was started beside the stage's run, to judge it early.

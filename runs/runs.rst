@@ -464,3 +464,43 @@ placement.rst.
      - 1.344 + 1.133
      - 31 groups pass; 75 cells added or moved, frozen ports, pins, outline
        and tree unchanged, no pin over a limit
+   * - eighth pass, flow of the seventh, clock stage (eighth_pass.rst)
+     - ad595fb
+     - clock tree
+     - -0.57
+     - -4.24
+     - +0.04
+     - not routed
+     - not run
+     - 1.235 + 1.133 (54.1%)
+     - 62,191 synthesized cells after the RTL repairs
+   * - eighth pass, global route stage, repair in the incremental mode
+     - ad595fb
+     - global route: stopped
+     - -3.43 (before repair)
+     - -882.13
+     - -0.34
+     - 0 after 26 extra iterations
+     - not run
+     - 1.235 + 1.133 (54.1%)
+     - GRT-0232 inside repair_design; the stage then repairs outside that mode
+   * - eighth pass, placement density 0.55 (build/ttes_d55)
+     - ad595fb
+     - global route: stopped by hand
+     - -1.25 (clock stage)
+     - -24.62
+     - +0.03
+     - fifth round of extra iterations after 50 min
+     - not run
+     -
+     - worse timing, no quicker route; not taken
+   * - eighth pass, global route stage, repair outside the incremental mode
+     - ad595fb
+     - global route: stopped
+     - -1.536 (repair's estimate)
+     - -128.3
+     -
+     - 3 cells of overflow 1 after 30 iterations
+     - not run
+     - 1.235 + 1.133 (54.1%)
+     - the full route after the repair now has 50 iterations; rerun unfinished
