@@ -138,4 +138,16 @@ iterations with 3 cells of overflow 1, at x 1793 to 1951 um and y 547 to
 
 The full route after the repair now has 50 congestion iterations. A reroute of
 the stopped stage's database with 50 (a scratch script at 6 threads, not in
-the flow) was started beside the stage's run, to judge it early.
+the flow) was started beside the stage's run, to judge it early; its one-hour
+time-out stopped it in its fourth round of extra iterations, so it decided
+nothing. The stage's own run (``make global_route THREADS=8``) had repaired to
+the same -1.536 / -128.3 ns and was in the third round of its full route's extra
+iterations, 75 minutes after the repair, when this record was written. Its
+outcome, and the detailed route that a clean stage starts, are the next work.
+
+What was not run on this RTL: every stage from the detailed route on, the ECO's
+gate edit on a routed base (it ran once on the clock stage's database as a
+smoke test: 94 cells added, the three flip-flops on the late-term leaves and
+after the late-term registers in their chains), gate-level simulation,
+equivalence, the timing, layout and deck groups of sign-off, and ``make
+signoff``.

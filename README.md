@@ -26,7 +26,8 @@ has not yet passed the global route stage: the repairs' 4,800 cells crowd the
 SRAMs' pin edges, the stage's incremental repair stopped on the router's
 congestion error, and with the repair moved outside that mode the full route
 after it left 3 cells of overflow 1 after 30 congestion iterations. The stage
-now allows 50; that run was not finished when this README was written. The
+now allows 50; that run, started on commit 35e8149, was still routing when this
+README was written. The
 detailed route, the closing rounds, the ECO on it and both whole sign-off runs
 are still to come. The picture and the layout figures below are those of the
 seventh pass.
