@@ -6,6 +6,11 @@
 # came to 315.6 fF. This round sizes gates and swaps pins on the extracted wires, repairs hold, gives each
 # driver whose load on the extraction, under the pins as they then stand, comes within 10% of its limit the
 # next drive strength (an SRAM output over 56 fF a buffer), and routes only what changed.
+# The eighth pass's closure round missed by 1.24 ns on its extraction where its estimate had +0.09 ns: the
+# nets that it changed were routed round the wires of all the others (runs/eighth_pass.rst, Sizing round).
+# So the nets on paths under 0.15 ns that are routed at more than 1.5 times their half-perimeter plus 100 um
+# lose their wires as well, and the global route takes them and the changed nets with the router's
+# critical-net preference for the worst 2% of nets and its resistance-aware mode.
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/route_common.tcl
 source [file dirname [info script]]/diode_split.tcl
@@ -56,4 +61,6 @@ legalize_changed $masters
 if {[catch {global_route -end_incremental} message]} {
   puts "incremental global route ended: $message"
 }
-route_changed $before 5_5_size
+report_functional
+unroute_detoured 0.15 1.5 100.0 $out/reports/5_5_detoured.txt
+route_changed $before 5_5_size {-critical_nets_percentage 2 -resistance_aware}

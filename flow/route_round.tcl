@@ -54,7 +54,7 @@ proc legalize_changed {masters} {
 # the edits, it stopped a buffer removal (GRT-0703, no wire at a pin position); started after them, it
 # routed the changed nets but none of the 437 that the edits had made. A database that fails a check is
 # kept apart under the stage's name with _congested, _violations or _unrouted
-proc route_changed {before stage} {
+proc route_changed {before stage {route_args {}}} {
   # the antenna repair needs its diodes' names without gaps; renamed only here, after any extraction of the
   # session is read, since the extraction names them as they were
   # The shapes taken before name the diodes as they were, so they are renamed there too: unrenamed, every net
@@ -92,7 +92,7 @@ proc route_changed {before stage} {
   set_global_routing_layer_adjustment Metal4-Metal5 0.1
   unroute_changed $before
   set reports $::out/reports/$stage
-  if {[global_route_checked ${reports}_congestion.rpt -congestion_iterations 50]} {
+  if {[global_route_checked ${reports}_congestion.rpt -congestion_iterations 50 {*}$route_args]} {
     write_db $::out/${stage}_congested.odb
     error "global route of the changed nets left congestion; see ${reports}_congestion.rpt"
   }
@@ -202,4 +202,80 @@ proc mend_loads {stage ratio sram_limit prefix} {
     puts [format "%s: %s to %s for %.1f fF on %s" $name $from $to $load $net_name]
   }
   return [expr {[llength $resizes] + $count}]
+}
+
+# nets on paths under slack_limit (ns, slow corner, on the timing as it stands) whose routed wire is longer
+# than ratio times the half-perimeter of their pins plus extra (um) lose their wires, so that the next global
+# route takes them again. The global router keeps every net that has a wire as it is and routes only the
+# others, so a net that a closing round changes is routed round the wires of all the rest: the eighth pass's
+# closure round routed 44 such nets on failing paths at 1.5 to 4.6 times their half-perimeter (83.8 mm
+# against 29.0 mm; net29193 from 1,306 um before the round to 3,052 um), 0.4 to 1.3 ns each at slow.
+# Routed again with the router's critical-net preference and its resistance-aware mode, the same 44 came to
+# 52.5 mm of global route (84.6 mm without either, 92.5 mm with the preference alone). The lengths are read
+# from report_wire_length's file; a net that it does not list stops the round. Returns the count
+proc unroute_detoured {slack_limit ratio extra report} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $slack_limit -sort_by_slack] {
+    foreach pin [[$path_end path] pins] {
+      if {![$pin is_driver]} continue
+      set net [$pin net]
+      if {$net eq "NULL"} continue
+      set db_net [sta::sta_to_db_net $net]
+      if {$db_net eq "NULL" || [$db_net isSpecial] || [$db_net getSigType] ne "SIGNAL" || [$db_net getWire] eq "NULL"} continue
+      dict set names [get_full_name $net] $db_net
+    }
+  }
+  if {![dict size $names]} {
+    puts "no routed net on a path under $slack_limit ns"
+    return 0
+  }
+  file delete -force $report.csv
+  report_wire_length -net [dict keys $names] -detailed_route -file $report.csv
+  set lengths {}
+  set file [open $report.csv]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^drt:\s+(\S+)\s+([0-9.eE+-]+)} $line -> name length]} {
+      dict set lengths [string map {\\ {}} $name] $length
+    }
+  }
+  close $file
+  set count 0
+  set routed 0.0
+  set bound 0.0
+  set out [open $report w]
+  dict for {name net} $names {
+    # the timer's names, which report_wire_length takes; the file may escape their brackets
+    set key [string map {\\ {}} $name]
+    if {![dict exists $lengths $key]} {
+      error "unroute_detoured: no routed length for $name in $report.csv"
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    if {[llength $xs] < 2} continue
+    set hpwl [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set length [dict get $lengths $key]
+    if {$length <= $ratio * $hpwl + $extra} continue
+    puts $out [format "%s routed %.1f um, half-perimeter %.1f um" $name $length $hpwl]
+    odb::dbWire_destroy [$net getWire]
+    set routed [expr {$routed + $length}]
+    set bound [expr {$bound + $hpwl}]
+    incr count
+  }
+  close $out
+  puts [format "%d of %d nets on paths under %.2f ns lose their wires: routed %.0f um, half-perimeter %.0f um (%s)" \
+    $count [dict size $names] $slack_limit $routed $bound $report]
+  return $count
 }
