@@ -263,9 +263,75 @@ as the global route stage's full route does (commit 3362a7f); run again from the
 route repair's database, the same edits routed globally with 0 congested cells.
 The round then routed with 0 router violations and, on its own extraction,
 reads -1.24 / -52.29 ns setup and -0.13 / -0.23 ns hold (seventh pass: -0.07 /
--0.13 ns, +0.01 ns), so the estimate's +0.09 ns did not hold once routed; its
-worst paths have not been read yet. The sizing round, the GDS and everything
-after them have not been run.
+-0.13 ns, +0.01 ns), so the estimate's +0.09 ns did not hold once routed.
+
+Its worst paths (slow corner, the round's extraction, read with
+``report_checks`` in a scratch session) end at clock synchronization's
+``frame_pp`` (-1.24 ns, from ``max_delay[8]`` through the step adder's carry
+chain), the window bank's ``publish_pending`` and ``occupied`` (-0.91 ns, from
+channel A's ``time_base[5]``), channel C's ``reply_open_time`` (-0.89 ns) and
+channel A's ``window_open`` (-0.84 ns). Each passes one to four nets of 0.37
+to 0.73 pF that take 0.5 to 1.3 ns at slow. Their routed lengths
+(``report_wire_length``) are two to five times their pins' half-perimeter::
+
+    net             half-perimeter   route repair   closure round
+    net34663        1,325 um         1,353 um       3,481 um
+    net29193          665 um         1,306 um       3,052 um
+    net40359          343 um           977 um       1,638 um
+    net30394          478 um         1,774 um       1,807 um
+
+The first three are nets that the round changed (a buffer beside the driver,
+or a removed chain), which its route made longer. The global router keeps
+every net that has a wire as it stands and routes only the nets without one,
+so each changed net is routed round the wires of all the others. Of the 1,686
+nets on paths under 0.1 ns, 44 are routed at more than 1.5 times their
+half-perimeter plus 100 um: 83.8 mm against 29.0 mm. In global route trials
+on the round's database with those 44 wires removed (scratch sessions at 4
+threads, not kept), they came to 84.6 mm with the stock options, 92.5 mm with
+``-critical_nets_percentage 2`` and 52.5 mm with ``-critical_nets_percentage
+2 -resistance_aware``. The sizing round therefore now removes the wires of such
+nets after its sizing and routes them, and the nets that it changes, with
+both options (commit abdcd28, ``unroute_detoured`` in
+``flow/route_round.tcl``).
+
+Sizing round
+------------
+
+The sizing round (``make close_size THREADS=12``, flow of commit abdcd28, 22
+min) on the closure round's extraction: the resizer's design repair (7 buffers
+in 113 nets, 1 cell resized), sizing and pin swaps on 162 failing endpoints (50
+cells up, 48 pin swaps), 2 hold buffers, and 5 cells changed or added for their
+load on the extraction (two buffers beside SRAM outputs of 59.9 and 57.3 fF):
+53 cells resized and 15 added in all. Read again on the extraction, setup was
+-1.04 / -28.71 ns. Then 19 of the 1,229 routed nets on paths under 0.15 ns
+had routes over 1.5 times their half-perimeter plus 100 um (30.1 mm against
+10.5 mm; ``build/ttes/reports/5_5_detoured.txt``) and lost their wires. With
+the 262 nets that the round changed, they were routed again with
+``-critical_nets_percentage 2 -resistance_aware`` (0 congested cells); the
+detailed route ended with 0 router violations, one antenna round for 5 nets,
+and every net wired. On its own extraction::
+
+    worst slack max -0.09
+    tns max -0.24
+    worst slack min 0.02
+    tns min 0.00
+
+(closure round -1.24 / -52.29 ns and -0.13 ns; seventh pass's sizing round,
+on the flow's extraction: +0.258 ns at sign-off from -0.07 ns at the closure
+round.) Two kinds of pin are still over a limit on this extraction:
+
+* the data inputs of ``u_window_table.u_sram`` (``A_DIN[50]``, ``[52]``,
+  ``[54]``, ``[55]`` and ``[9]``), 0.61 to 0.64 ns of slew against the view's
+  0.60 ns at slow; they were so on the closure round as well;
+* the clock leaf ``clkbuf_leaf_676_clk_core_regs`` (a ``sg13g2_buf_16`` at
+  (1795, 1225) um) drives 7 registers of the host input queue, about 280 um
+  north of it, and four antenna diodes that the route repair's antenna rounds
+  put on that leaf net: fanout 11 against 8, since the route repair.
+
+Neither closing round mends these: the SRAM inputs' slew and a clock net's
+diodes are outside what they read (slow nets on failing paths, loads near a
+limit, SRAM outputs). ``make gds`` then finished the database (fill, 148,285
+filler cells; the same figures) and streamed the GDS.
 
 What was not run on this RTL: every stage from the detailed route on, the ECO's
 gate edit on a routed base (it ran once on the clock stage's database as a

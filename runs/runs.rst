@@ -565,4 +565,18 @@ placement.rst.
      - 0
      - 0 router violations
      -
-     - +0.09 on its estimate; worst paths not yet read; sizing round next
+     - +0.09 on its estimate; its worst paths pass nets that its route took
+       round the other wires, at two to five times their half-perimeter
+   * - eighth pass, sizing round (flow of abdcd28)
+     - ad595fb
+     - sizing round, its own extraction
+     - -0.09
+     - -0.24
+     - +0.02
+     - 0
+     - 0 router violations
+     -
+     - 19 detoured nets on paths under 0.15 ns and 262 changed nets routed
+       again with the critical-net preference and resistance-aware mode; five
+       ``u_window_table`` data inputs at 0.61 to 0.64 ns slew (limit 0.60)
+       and one clock leaf at fanout 11 (four antenna diodes) remain
