@@ -28,10 +28,17 @@ and the route could not converge (commit 7ca583d: -1.63 ns setup after the
 stage's repair, 0 overflow), and it has been routed and repaired (route repair:
 -1.50 / -93.40 ns setup, +0.03 ns hold, 0 router violations, on the flow's
 extraction). Its closure round (flow of commit 3362a7f) routed with 0 overflow and 0
-router violations and reads -1.24 / -52.29 ns setup and -0.13 ns hold on its
-own extraction. The sizing round, the GDS, the ECO on it and
-both whole sign-off runs are still to come. The picture and the layout figures below are those of
-the seventh pass.
+router violations but read -1.24 / -52.29 ns setup on its own extraction, on
+nets that its route took round the wires of all the others. The sizing round
+(flow of commit abdcd28) routes such detoured nets on failing paths again with
+the router's critical-net preference and resistance-aware mode, and reads
+-0.09 / -0.24 ns setup and +0.02 ns hold on its own extraction (the flow's
+extraction read about 0.3 ns worse than sign-off's on the seventh pass), with
+five window-table data inputs at 0.61 to 0.64 ns of slew against 0.60 and one
+clock leaf at fanout 11 (four antenna diodes) against 8. Its GDS is built; the
+whole sign-off runs of both revisions, the ECO on it and the hand-off views
+have not finished at this commit. The picture and the layout figures below are
+those of the seventh pass.
 
 The seventh pass, the RTL of commit 65c0d26 built by the flow of commit
 423a895, read SIGNOFF PASS in both revisions (`signoff run
@@ -135,7 +142,9 @@ Closed:
   the changed nets routed again), a sizing round after it (`make
   close_size`: sizing and pin swaps on the extraction, drivers near their
   load limit on the extraction one size up, SRAM outputs near theirs
-  buffered), fill without decap cells, and the GDS with pins on the label
+  buffered, and nets on failing paths routed at over 1.5 times their
+  half-perimeter routed again with the global router's critical-net
+  preference and resistance-aware mode), fill without decap cells, and the GDS with pins on the label
   layer. The seventh pass of this flow reads SIGNOFF PASS (above), on the
   RTL before the repairs.
 * Sign-off configuration: crossings of the register handshake and both resets,
@@ -179,12 +188,15 @@ Open (each in `signoff/pending` with its figure):
   stage passes (-1.63 / -150.28 ns setup on the routed estimate, hold -0.49 ns
   left to the route repair; runs/eighth_pass.rst, East channels blocked).
   Detailed route (0 violations, -3.93 ns) and route repair (-1.50 / -93.40
-  ns, hold +0.03 ns) followed; the route repair's worst paths run through
-  chains of the setup repair's buffers, which the closure round removes (206
-  removed); routed, it reads -1.24 / -52.29 ns setup and -0.13 ns hold, its
-  worst paths not yet read. Still to run: the sizing round, the GDS, the ECO with its three
-  flip-flops, the hand-off views, both whole sign-off runs and the project's
-  checks on both routed databases.
+  ns, hold +0.03 ns) followed; the closure round removed the setup repair's
+  buffer chains (206) and read -1.24 / -52.29 ns routed; the sizing round,
+  which routes the detoured nets on failing paths again (19 nets), reads
+  -0.09 / -0.24 ns setup and +0.02 ns hold on the flow's extraction, with
+  five SRAM data inputs over their slew limit and one clock leaf over the
+  fanout limit (runs/eighth_pass.rst, Sizing round). Still to finish: the
+  whole sign-off run of the base, the ECO with its three flip-flops, its
+  sign-off run, the hand-off views and the project's checks on both routed
+  databases.
 * The window loader's rate is a limit that the requirements do not name
   (review row S8): a schedule must open no more than `RX_WINDOWS` windows
   within 16 x `RX_WINDOWS` cycles (1.11 us at 8). That rule is sufficient, not
