@@ -333,9 +333,61 @@ diodes are outside what they read (slow nets on failing paths, loads near a
 limit, SRAM outputs). ``make gds`` then finished the database (fill, 148,285
 filler cells; the same figures) and streamed the GDS.
 
-What was not run on this RTL: every stage from the detailed route on, the ECO's
-gate edit on a routed base (it ran once on the clock stage's database as a
-smoke test: 94 cells added, the three flip-flops on the late-term leaves and
-after the late-term registers in their chains), gate-level simulation,
-equivalence, the timing, layout and deck groups of sign-off, and ``make
-signoff``.
+Sign-off of the sizing round
+----------------------------
+
+``signoff run signoff/ttes.toml --record -j 8`` on the sizing round's GDS (the
+finish stage and ``make gds`` after it, the same figures). Every group up to
+the deck checks was read in its log (the excerpt in
+``runs/eighth_pass_signoff.txt``): 26 groups pass, among them slack (39 of 39),
+clocks (16 of 16), corners, exceptions, crossings, equivalence, gate-level
+simulation (16 of 16), LVS (12 of 12), routing, antenna, power and IR. Setup
+and hold as sign-off reads them (functional mode; shift mode gives the same
+hold)::
+
+    slow     setup +0.081 ns  g_rx[0].u_rx_port.time_base[2] to window_open[1]
+    slow     hold  +0.070 ns  u_rx_staging_a.u_sram/A_DIN[27]
+    typical  hold  +0.054 ns  u_rx_staging_a.u_sram/A_DIN[27]
+    fast     hold  +0.017 ns  rx_c_data[17] to channel C's in_data[17]
+
+The flow's extraction read -0.09 ns on the same database, 0.17 ns worse
+(seventh pass: 0.3 ns). The electrical group fails, 17 of 19 items: five
+``u_window_table.u_sram`` data inputs at up to 0.6412 ns of slew against
+0.5952 ns at slow, in both modes. Sign-off counts antenna diodes as
+capacitance and not as fanout, so the clock leaf at fanout 11 of the flow's
+report passes. The deck checks had not ended when this was written.
+
+.. image:: eighth_final.png
+
+The sizing round's GDS (``make final_image``, ``flow/layout_image.py``):
+SRAMs in grey, the power grid's straps in black, signal wires by layer.
+
+Limit round
+-----------
+
+The limit round (``make close_limits THREADS=4``, flow of commit 9ca1284) is
+the scripted stage for that miss: it sizes one step up the driver of each net
+with a pin over its slew limit on the sizing round's extraction, and of each
+SRAM input from 95% of its limit (0.57 ns). It sized eight ``sg13g2_buf_2`` to
+``sg13g2_buf_4`` (the five failing inputs and ``A_DIN[48]``, ``[53]`` and
+``[3]`` at 0.578 to 0.590 ns), repaired hold to +0.05 ns on its estimate and
+routes 37 changed nets. Its route and extraction, and the GDS and sign-off
+after it, had not ended when this was written.
+
+ECO on the sizing round
+-----------------------
+
+``make eco_gds ECO_THREADS=6`` on the sizing round's final database: 92 cells
+added, 0 moved, 216 nets changed, longest new output 926.8 um, 0 router
+violations, and on the flow's extraction -1.01 / -1.26 ns setup (worst
+``command_rdata[8]``, the register file's read of the new status bits) and
++0.02 ns hold, with one data net at fanout 9 (``place32220``) beside the five
+slew misses of the base. Its whole sign-off run (``signoff run
+signoff/ttes_eco.toml --record -j 6``) had just started when this was written;
+its worst path has not been read.
+
+What was not run on this RTL: the limit round's route and everything after
+it, the ECO on the limit round, the hand-off views, the project's checks on
+either routed database (``make check_clock``, ``make scan_shift``, the
+floorplan, SRAM, reset-view and macro checks, ``make xcheck``), and ``make
+signoff`` as one command.

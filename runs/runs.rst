@@ -580,3 +580,27 @@ placement.rst.
        again with the critical-net preference and resistance-aware mode; five
        ``u_window_table`` data inputs at 0.61 to 0.64 ns slew (limit 0.60)
        and one clock leaf at fanout 11 (four antenna diodes) remain
+   * - eighth pass, sizing round, whole sign-off (eighth_pass.rst,
+       eighth_pass_signoff.txt), read before its deck checks ended
+     - ad595fb
+     - GDS, ``signoff run signoff/ttes.toml --record``
+     - +0.081
+     - 0
+     - +0.017 (fast)
+     - 0
+     - not ended
+     -
+     - 26 groups pass (slack, clocks, LVS, gatesim, IR among them);
+       electrical fails on five ``u_window_table`` data inputs at up to
+       0.6412 ns slew (limit 0.5952), which the limit round (9ca1284) sizes
+   * - late-frame drop ECO on the eighth pass's sizing round (eighth_pass.rst)
+     - ad595fb + ``eco/late_drop_rtl.patch``
+     - ECO, the flow's extraction
+     - -1.01
+     - -1.26
+     - +0.02
+     - 0
+     - 0 router violations
+     -
+     - 92 cells added, 0 moved; worst ``command_rdata[8]``; its sign-off run
+       had not ended

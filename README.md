@@ -35,10 +35,18 @@ the router's critical-net preference and resistance-aware mode, and reads
 -0.09 / -0.24 ns setup and +0.02 ns hold on its own extraction (the flow's
 extraction read about 0.3 ns worse than sign-off's on the seventh pass), with
 five window-table data inputs at 0.61 to 0.64 ns of slew against 0.60 and one
-clock leaf at fanout 11 (four antenna diodes) against 8. Its GDS is built; the
-whole sign-off runs of both revisions, the ECO on it and the hand-off views
-have not finished at this commit. The picture and the layout figures below are
-those of the seventh pass.
+clock leaf at fanout 11 (four antenna diodes) against 8. Its GDS was judged by
+the whole sign-off run (`signoff run signoff/ttes.toml --record`,
+runs/eighth_pass_signoff.txt, read before its deck checks had ended): slack
+passes (setup +0.081 ns at slow, hold +0.017 ns at fast), as do clocks, LVS,
+gate-level simulation, IR and 22 other groups; electrical fails on the five
+SRAM data inputs (up to 0.6412 ns against 0.5952), and sign-off counts the
+diodes as capacitance, not fanout. A limit round (`make close_limits`, commit
+9ca1284) now sizes those drivers; its route and everything after it had not
+ended at this commit. The ECO on the sizing round reads -1.01 ns setup on the
+flow's extraction (the new status bits' read path); its sign-off run had not
+ended. The picture and the layout figures below are those of the seventh
+pass.
 
 The seventh pass, the RTL of commit 65c0d26 built by the flow of commit
 423a895, read SIGNOFF PASS in both revisions (`signoff run
@@ -191,10 +199,13 @@ Open (each in `signoff/pending` with its figure):
   ns, hold +0.03 ns) followed; the closure round removed the setup repair's
   buffer chains (206) and read -1.24 / -52.29 ns routed; the sizing round,
   which routes the detoured nets on failing paths again (19 nets), reads
-  -0.09 / -0.24 ns setup and +0.02 ns hold on the flow's extraction, with
-  five SRAM data inputs over their slew limit and one clock leaf over the
-  fanout limit (runs/eighth_pass.rst, Sizing round). Still to finish: the
-  whole sign-off run of the base, the ECO with its three flip-flops, its
+  -0.09 / -0.24 ns setup and +0.02 ns hold on the flow's extraction; its
+  whole sign-off run passes slack (+0.081 ns setup, +0.017 ns hold) and 25
+  other groups and fails electrical on five SRAM data inputs over their slew
+  limit (runs/eighth_pass.rst, Sign-off of the sizing round). Still to
+  finish: the limit round that sizes their drivers (commit 9ca1284) and the
+  GDS and whole sign-off after it, the ECO on that base (on the sizing round
+  it read -1.01 ns setup, worst on the new status bits' read path), its
   sign-off run, the hand-off views and the project's checks on both routed
   databases.
 * The window loader's rate is a limit that the requirements do not name
@@ -241,7 +252,7 @@ Debian's `rumur`.
 | --- | --- |
 | `.ci/run` | the test command: model self-test, then `make ci` |
 | `make ci` | testbench, coverage and mutants through sign-off, the four-state reset check, the flow through placement, the floorplan, SRAM-input and feed-point checks and `signoff --early`; about 15 minutes on 8 threads |
-| `make gds` | the whole flow into `build/ttes/`: synthesis, floorplan, pins, macros, scan flip-flops, power grid, placement, scan stitching, clock tree, global and detailed route, repair on the routed design, fill, GDS; about 7 hours (seventh pass: synthesis to clock tree 19 min and global route 15 min at `THREADS=8`; at `THREADS=12` detailed route 1 h 20 min, route repair 1 h 30 min, closure round 2 h, sizing round 45 min, GDS 6 min; the detailed route gave the same figures at 8 and 12 threads) |
+| `make gds` | the whole flow into `build/ttes/`: synthesis, floorplan, pins, macros, scan flip-flops, power grid, placement, scan stitching, clock tree, global and detailed route, repair on the routed design (route repair, closure, sizing and limit rounds), fill, GDS; about 7 hours (seventh pass: synthesis to clock tree 19 min and global route 15 min at `THREADS=8`; at `THREADS=12` detailed route 1 h 20 min, route repair 1 h 30 min, closure round 2 h, sizing round 45 min, GDS 6 min; the detailed route gave the same figures at 8 and 12 threads) |
 | `make signoff` | both revisions to GDS (`make gds`, `make eco_gds`), their hand-off views, the whole sign-off run of `signoff/ttes.toml` and `signoff/ttes_eco.toml`, and the project's own checks on each routed database; after the flow, about 1 h 30 min for each whole run and 1 h 10 min for the ECO |
 | `make eco`, `make eco_gds` | the late-frame drop revision into `build/eco/`: the patched RTL copy and its synthesis, the gate edit on the routed base, incremental route, fill, GDS |
 | `make handoff` | hand-off views of both revisions into `build/handoff/base/` and `build/handoff/eco/` |
