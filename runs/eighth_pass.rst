@@ -337,11 +337,13 @@ Sign-off of the sizing round
 ----------------------------
 
 ``signoff run signoff/ttes.toml --record -j 8`` on the sizing round's GDS (the
-finish stage and ``make gds`` after it, the same figures). Every group up to
-the deck checks was read in its log (the excerpt in
-``runs/eighth_pass_signoff.txt``): 26 groups pass, among them slack (39 of 39),
-clocks (16 of 16), corners, exceptions, crossings, equivalence, gate-level
-simulation (16 of 16), LVS (12 of 12), routing, antenna, power and IR. Setup
+finish stage and ``make gds`` after it, the same figures), in 1 h 5 min:
+SIGNOFF FAIL, 28 groups passed, electrical and faults failed
+(``runs/eighth_pass_signoff.txt``, figures in ``runs/signoff.csv``). Among the
+groups that pass are slack (39 of 39), clocks (16 of 16), corners, exceptions,
+crossings, equivalence, gate-level simulation (16 of 16), LVS (12 of 12), DRC
+(the kit's deck, density not checked), routing, antenna, power (92.3 mW) and
+IR. Setup
 and hold as sign-off reads them (functional mode; shift mode gives the same
 hold)::
 
@@ -355,7 +357,12 @@ The flow's extraction read -0.09 ns on the same database, 0.17 ns worse
 ``u_window_table.u_sram`` data inputs at up to 0.6412 ns of slew against
 0.5952 ns at slow, in both modes. Sign-off counts antenna diodes as
 capacitance and not as fanout, so the clock leaf at fanout 11 of the flow's
-report passes. The deck checks had not ended when this was written.
+report passes. The faults group failed on two of its six items, both the
+project's own: the four-state reset check's planted fault
+(``tests/faults/xcheck_no_reset.patch``) no longer applied to the register
+port as repaired, and was written again on the current RTL (then seen caught
+by ``signoff run signoff/ttes.toml --only faults``); the abstract's pin-order
+fault needs the base's hand-off LEF, which has not been built for this pass.
 
 .. image:: eighth_final.png
 

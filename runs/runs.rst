@@ -581,16 +581,18 @@ placement.rst.
        ``u_window_table`` data inputs at 0.61 to 0.64 ns slew (limit 0.60)
        and one clock leaf at fanout 11 (four antenna diodes) remain
    * - eighth pass, sizing round, whole sign-off (eighth_pass.rst,
-       eighth_pass_signoff.txt), read before its deck checks ended
+       eighth_pass_signoff.txt, signoff.csv)
      - ad595fb
-     - GDS, ``signoff run signoff/ttes.toml --record``
+     - GDS, ``signoff run signoff/ttes.toml --record``: FAIL on electrical
+       and faults
      - +0.081
      - 0
      - +0.017 (fast)
      - 0
-     - not ended
+     - clean (kit's deck)
      -
-     - 26 groups pass (slack, clocks, LVS, gatesim, IR among them);
+     - 28 groups pass (slack, clocks, LVS, gatesim, IR among them); faults:
+       a planted fault's patch out of date (rewritten) and no hand-off LEF;
        electrical fails on five ``u_window_table`` data inputs at up to
        0.6412 ns slew (limit 0.5952), which the limit round (9ca1284) sizes
    * - late-frame drop ECO on the eighth pass's sizing round (eighth_pass.rst)

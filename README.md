@@ -37,11 +37,14 @@ extraction read about 0.3 ns worse than sign-off's on the seventh pass), with
 five window-table data inputs at 0.61 to 0.64 ns of slew against 0.60 and one
 clock leaf at fanout 11 (four antenna diodes) against 8. Its GDS was judged by
 the whole sign-off run (`signoff run signoff/ttes.toml --record`,
-runs/eighth_pass_signoff.txt, read before its deck checks had ended): slack
-passes (setup +0.081 ns at slow, hold +0.017 ns at fast), as do clocks, LVS,
-gate-level simulation, IR and 22 other groups; electrical fails on the five
-SRAM data inputs (up to 0.6412 ns against 0.5952), and sign-off counts the
-diodes as capacitance, not fanout. A limit round (`make close_limits`, commit
+runs/eighth_pass_signoff.txt; its figures now fill runs/signoff.csv): SIGNOFF
+FAIL. Slack passes (setup +0.081 ns at slow, hold +0.017 ns at fast), as do
+clocks, DRC, LVS, gate-level simulation, IR and 22 other groups; electrical
+fails on the five SRAM data inputs (up to 0.6412 ns against 0.5952), and
+faults on two of the project's own planted faults (one patch no longer applied
+to the repaired register port and is rewritten; the other needs the hand-off
+LEF, not yet built for this pass). Sign-off counts the diodes as
+capacitance, not fanout. A limit round (`make close_limits`, commit
 9ca1284) now sizes those drivers; its route and everything after it had not
 ended at this commit. The ECO on the sizing round reads -1.01 ns setup on the
 flow's extraction (the new status bits' read path); its sign-off run had not
@@ -51,8 +54,8 @@ pass.
 The seventh pass, the RTL of commit 65c0d26 built by the flow of commit
 423a895, read SIGNOFF PASS in both revisions (`signoff run
 signoff/ttes.toml --record` and `signoff run signoff/ttes_eco.toml
---record`, runs/seventh_pass_signoff.txt, runs/eco_signoff.txt,
-runs/signoff.csv), and both passed sign-off's release bars
+--record`, runs/seventh_pass_signoff.txt, runs/eco_signoff.txt; the
+figures that they wrote to runs/signoff.csv are those of commit 0b331e7), and both passed sign-off's release bars
 (runs/release_signoff.txt). It is kept as the record of what the flow
 closes; its RTL is no longer the current one. The flow of that pass is
 unchanged; the ECO's gate edit (`eco/late_drop_edit.tcl`) now also adds the
