@@ -378,8 +378,10 @@ with a pin over its slew limit on the sizing round's extraction, and of each
 SRAM input from 95% of its limit (0.57 ns). It sized eight ``sg13g2_buf_2`` to
 ``sg13g2_buf_4`` (the five failing inputs and ``A_DIN[48]``, ``[53]`` and
 ``[3]`` at 0.578 to 0.590 ns), repaired hold to +0.05 ns on its estimate and
-routes 37 changed nets. Its route and extraction, and the GDS and sign-off
-after it, had not ended when this was written.
+routed 37 changed nets again: 0 router violations, every net wired, and on its
+own extraction -0.09 / -0.24 ns setup and +0.02 ns hold, no pin over its slew
+or load limit, and the clock leaf's fanout of 11 (its four diodes) as the only
+line of the fanout report. Its GDS and sign-off have not been run.
 
 ECO on the sizing round
 -----------------------
@@ -393,7 +395,7 @@ slew misses of the base. Its whole sign-off run (``signoff run
 signoff/ttes_eco.toml --record -j 6``) had just started when this was written;
 its worst path has not been read.
 
-What was not run on this RTL: the limit round's route and everything after
+What was not run on this RTL: the GDS of the limit round and everything after
 it, the ECO on the limit round, the hand-off views, the project's checks on
 either routed database (``make check_clock``, ``make scan_shift``, the
 floorplan, SRAM, reset-view and macro checks, ``make xcheck``), and ``make

@@ -606,3 +606,14 @@ placement.rst.
      -
      - 92 cells added, 0 moved; worst ``command_rdata[8]``; its sign-off run
        had not ended
+   * - eighth pass, limit round (flow of 9ca1284)
+     - ad595fb
+     - limit round, its own extraction
+     - -0.09
+     - -0.24
+     - +0.02
+     - 0
+     - 0 router violations
+     -
+     - eight SRAM-input drivers one size up; no slew or load miss left; GDS
+       and sign-off not run

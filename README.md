@@ -45,8 +45,9 @@ faults on two of the project's own planted faults (one patch no longer applied
 to the repaired register port and is rewritten; the other needs the hand-off
 LEF, not yet built for this pass). Sign-off counts the diodes as
 capacitance, not fanout. A limit round (`make close_limits`, commit
-9ca1284) now sizes those drivers; its route and everything after it had not
-ended at this commit. The ECO on the sizing round reads -1.01 ns setup on the
+9ca1284) now sizes those drivers, and routed it leaves no pin over its slew
+or load limit on the flow's extraction (-0.09 ns setup, +0.02 ns hold); its
+GDS and sign-off have not been run. The ECO on the sizing round reads -1.01 ns setup on the
 flow's extraction (the new status bits' read path); its sign-off run had not
 ended. The picture and the layout figures below are those of the seventh
 pass.
