@@ -93,8 +93,36 @@ set event_write [gate late_drop_event_write sg13g2_and3_1 A $event_address B [ou
 set read_request [gate late_drop_read_request sg13g2_nor2b_1 A [output_of command_write] B_N [output_of command_valid]]
 set event_read [gate late_drop_event_read sg13g2_and2_1 A $event_address B $read_request]
 
-# a new scan flip-flop of the base's kind beside a register, on its clock leaf, reset and scan enable, and
-# next after it in its scan chain
+# CONFIG (address 0x0001) reads revision 1 at bit 8, from a read of that address
+set config_low [gate late_drop_config_address_low sg13g2_nor3_1 A [address 3] B [address 2] C [address 1]]
+set config_read [gate late_drop_config_read sg13g2_and4_1 A $zero_high B $config_low C [address 0] D $read_request]
+
+# a net of the reset or scan-enable tree that can take one more load within the fanout limit: the given net,
+# or the input net of the buffer that drives it, and so on up the tree (eighth pass: the late-term
+# register's reset leaf already drove eight pins)
+proc net_with_room {net} {
+  while {1} {
+    set sinks 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+      } elseif {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$sinks < $::fanout_limit} {
+      return $net
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      error "[$net getName] drives $sinks pins and no buffer of its tree has room for one more"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# a new scan flip-flop of the base's kind beside a register, on its clock leaf and its reset and scan-enable
+# trees, and next after it in its scan chain
 proc flag_register {name output_name beside} {
   set master [$beside getMaster]
   set inst [odb::dbInst_create $::block $master $name]
@@ -105,6 +133,9 @@ proc flag_register {name output_name beside} {
     set net [[$beside findITerm $pin] getNet]
     if {$net eq "NULL"} {
       error "[$beside getName] has no net on $pin"
+    }
+    if {$pin ne "CLK"} {
+      set net [net_with_room $net]
     }
     [$inst findITerm $pin] connect $net
   }
@@ -191,9 +222,16 @@ foreach channel {0 1 2} letter {a b c} {
   [$flag findITerm D] connect $next
   dict lappend ::new_loads [$next getName] [$flag findITerm D]
 
+  # the base's read multiplexer arrives late at read-data bit 8 (eighth pass: 0.84 ns of slack), so there the
+  # flag and CONFIG's revision bit are merged first and the base's term passes one gate beside the register
   set old [next_state "command_rdata\[$bit\]"]
-  load_register "command_rdata\[$bit\]" [gate late_drop_${letter}_event_rdata sg13g2_a21o_1 \
-    A1 $event_read A2 $flag_q B1 $old]
+  if {$bit == 8} {
+    set term [gate late_drop_${letter}_event_rdata sg13g2_a21o_1 A1 $event_read A2 $flag_q B1 $config_read]
+    load_register "command_rdata\[$bit\]" [gate late_drop_rdata_8 sg13g2_or2_1 A $old B $term]
+  } else {
+    load_register "command_rdata\[$bit\]" [gate late_drop_${letter}_event_rdata sg13g2_a21o_1 \
+      A1 $event_read A2 $flag_q B1 $old]
+  }
   lappend interrupt_terms [gate late_drop_${letter}_event_interrupt sg13g2_and2_1 \
     A $flag_q B [output_of "u_reg_file.g_setting\[1\].value\[$bit\]"]]
 }
@@ -202,12 +240,6 @@ foreach channel {0 1 2} letter {a b c} {
 set old [next_state host_irq]
 load_register host_irq [gate late_drop_interrupt sg13g2_or4_1 A $old B [lindex $interrupt_terms 0] \
   C [lindex $interrupt_terms 1] D [lindex $interrupt_terms 2]]
-
-# CONFIG (address 0x0001) reads revision 1, from a read of that address
-set config_low [gate late_drop_config_address_low sg13g2_nor3_1 A [address 3] B [address 2] C [address 1]]
-set config_read [gate late_drop_config_read sg13g2_and4_1 A $zero_high B $config_low C [address 0] D $read_request]
-set old [next_state "command_rdata\[8\]"]
-load_register "command_rdata\[8\]" [gate late_drop_config_revision sg13g2_or2_1 A $old B $config_read]
 
 # The kit's fanout limit of 8 binds every net: new loads on a net that would pass it go behind buffers of at
 # most 7 loads each, and where the net would still hold more loads than the limit or than it had, its loads
