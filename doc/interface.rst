@@ -93,7 +93,8 @@ While the core is in reset:
 * a register request is not executed, and it is executed once the core has left
   reset (section Register port). From the moment ``rst_core_n`` falls, no
   request is passed to the core, and ``reg_ack`` does not rise from the third
-  rising edge of ``clk_reg`` after the fall until the core has left reset.
+  rising edge of ``clk_reg`` after the fall (the fourth, when the fall is inside
+  the first edge's setup and hold window) until the core has left reset.
 
 After a core reset every register of the block holds its reset value, local
 time restarts at 0, receive staging is empty, the transmit queue of
@@ -207,7 +208,7 @@ and the rest is decided at the frame's end.
        management
      - DELIVERED
 
-A time-triggered frame stamped less than 7 cycles before a window of its link
+A time-triggered frame stamped less than 8 cycles before a window of its link
 opens may be judged late or out of window, since its link row is read some
 cycles after its first word and the window's close time is written to the row
 at the opening.
@@ -319,7 +320,9 @@ settled in the same cycle in channel order A, B, C. A frame that needs no
 redundancy decision is settled two cycles after its last word is held. One that
 needs a decision is settled when the decision is done, 7 to 14 cycles after its
 last word, so it can follow a frame of another channel that ended up to 12
-cycles later. ``tvalid`` stays high from a frame's first beat to its last.
+cycles later. Frames of three words that follow back to back on all three
+channels take every table slot with link row reads, and a decision then waits
+until they stop. ``tvalid`` stays high from a frame's first beat to its last.
 The port sustains one beat per cycle.
 
 Host transmit stream
@@ -383,7 +386,7 @@ is started when ``tx_enable`` is set, no frame is being sent, local time t
 satisfies t - next_release(k) >= 0 (32-bit signed difference), the line is free
 at t, and, while the schedule is enabled, t + line time is at or before the next
 slot time. It then leaves five cycles later, and next_release(k) becomes t +
-BAG(k). A frame can be started from the seventh cycle after its last beat is
+BAG(k). A frame can be started from the eighth cycle after its last beat is
 taken, since the block first reads its BAG and next_release.
 
 A head that fits in no gap between slots is dropped. The count starts when a
@@ -399,9 +402,9 @@ rate-constrained table, starts the count again. With no slots (``SLOT_COUNT``
 dropped. ``SCHED_START`` must be ahead of local time when ``schedule_enable`` is
 set, since the walk reaches every slot time already past at once. The line time of a frame of L bytes is (L + 20) x 8 ns, and the line is
 busy from a frame's slot time (time-triggered) or start time (rate-constrained)
-for that long. A slot reached before the last word of the frame being sent is
-at the ports is skipped and sets ``EVENT.tx_overrun``; schedules must leave each
-slot's line time free. Clearing ``schedule_enable`` stops the slots as well;
+for that long. A slot reached no later than the cycle in which the last word of
+the frame being sent is at the ports is skipped and sets ``EVENT.tx_overrun``.
+Schedules must leave each slot's line time free. Clearing ``schedule_enable`` stops the slots as well;
 setting it again restarts them from slot 0 at ``SCHED_START``.
 
 Tables
@@ -539,9 +542,9 @@ written to ``LAST_CORRECTION``. In both cases ``MEMBERSHIP`` and
 ``ASYNC_MEMBERSHIP`` take S's and A's vectors, and the deviations and vectors are
 cleared for the next integration cycle. CS and CA in SYNC are ignored.
 
-A step is in local time from cycle e + 5, where e is the cycle in which the
+A step is in local time from cycle e + 6, where e is the cycle in which the
 PCF's last word is held, and the first slew step of a correction from the
-evaluation cycle + 5.
+evaluation cycle + 6.
 
 Register port
 -------------
@@ -766,8 +769,9 @@ Requests that meet
      - redundancy decisions of A, B, C and a register write
      - decisions are serialized and each sees every earlier decision. A register
        write to a row with a decision in flight waits until its write-back is
-       done, then overwrites it. A register read returns the row as stored; a
-       decision made in the last four cycles may not yet be in it
+       done, then overwrites it. A register read returns the row as stored,
+       with every decision settled before the read and possibly some settled
+       up to four cycles after it
    * - a link row of the window table
      - close-time write at a window's opening and a register write
      - the later one stands; the block writes bits 47 to 0 only
@@ -802,9 +806,8 @@ The base revision delivers late time-triggered frames with the late flag. The
 late-frame drop revision discards them: a late frame stores no word from the
 cycle in which it is known to be late, its descriptor marks it dropped, and the
 channel's ``EVENT.late_drop`` bit is set. It is counted as OUT_OF_WINDOW.
-The bit is set when the dropped frame's descriptor is written, at most 24
-cycles after its last word, also while frames ahead of it wait for
-``host_out_tready``. A
+The bit is set three cycles after the dropped frame's last word is held, also
+while frames ahead of it wait for ``host_out_tready``. A
 late frame that also fails its CRC or ends in a frame error keeps the outcome
 order given for the receive ports: it is counted as a CRC or frame error and
 does not set ``late_drop``. ``CONFIG[15:8]`` tells the revisions apart.

@@ -209,8 +209,8 @@ that a next frame starting right behind cannot clear it before the descriptor is
 written. In the late-frame drop revision the live term gates the staging write
 enable and holds the write pointer at the frame's first word, so a late frame
 leaves a descriptor of 0 words, and the copy gates the descriptor's keep and
-sets the sticky status when the descriptor is written, at most 24 cycles after
-the frame's last word, also while frames ahead of it wait for
+sets the sticky status when the descriptor is written, three cycles after the
+frame's last word is held, also while frames ahead of it wait for
 ``host_out_tready``. The sticky status bits are ``EVENT[10:8]`` of the register
 file. The base revision does not store them and reads them as 0, and
 the revision adds them as three flip-flops, one beside each channel's
@@ -219,7 +219,9 @@ window-closed register.
 Staging is never rolled back over a later frame. Each frame is written from the
 current write pointer and gets a descriptor (start, words, bytes, keep, late,
 class, link, timestamp) in its channel's queue of four once its outcome is
-settled. The descriptor follows the last word by at most 24 cycles. A frame that
+settled. The descriptor follows the last word by at most 24 cycles, unless
+short frames on all three channels hold decisions back (section Window table
+access). A frame that
 is found bad by its own last word (error flag, runt, oversize, a cut frame)
 needs no decision: the write pointer returns to its first word in the cycle
 after its last word, before any word of the next frame is written, and it gets
@@ -262,6 +264,8 @@ at most 13 cycles after its frame's last word, so the port takes its next
 over every phase of back-to-back frames on the three channels, which is not
 kept; the bench checks decision order and delivery over every phase at 1 Gb/s
 (run ``errors``, case E15) and port rate in run ``workload``.
+Frames of three words back to back on all three channels take every slot 0 to
+2 with link row reads, so a decision then waits until they stop.
 
 An access issued in cycle t has its SRAM inputs in registers during t. The read
 data is registered beside the macro at the end of t + 1 and is available to
