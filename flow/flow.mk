@@ -44,7 +44,7 @@ FLOW_GEOMETRY := flow/geometry.tcl
 FLOW_ROUTE := flow/route_common.tcl
 FLOORPLAN_SETTINGS := $(DIE_WIDTH) $(DIE_HEIGHT) $(NOTCH_WIDTH_PCT) $(NOTCH_HEIGHT_PCT) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL) $(RX_REGION_HEIGHT) $(EAST_CHANNEL) $(CHANNEL_PIN_BAND)
 
-.PHONY: synth floorplan global_place place scan_stitch cts global_route detail_route route_repair close close_size close_limits finish gds check_clock check_floorplan power_sources check_power_sources place_image congestion_image clock_image final_image flow_clean FORCE
+.PHONY: synth floorplan global_place place scan_stitch cts global_route detail_route route_repair close close_size close_limits close_clock finish gds check_clock check_floorplan power_sources check_power_sources place_image congestion_image clock_image final_image flow_clean FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -58,6 +58,7 @@ route_repair: $(FLOW_BUILD)/5_3_repair.odb
 close: $(FLOW_BUILD)/5_4_close.odb
 close_size: $(FLOW_BUILD)/5_5_size.odb
 close_limits: $(FLOW_BUILD)/5_6_limits.odb
+close_clock: $(FLOW_BUILD)/5_7_clock.odb
 finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -190,6 +191,18 @@ $(FLOW_STAMPS)/close_limits.sha: $(FLOW_BUILD)/5_5_size.odb $(foreach corner,slo
 
 $(FLOW_BUILD)/5_6_limits.odb: $(FLOW_STAMPS)/close_limits.sha
 	$(call openroad_stage,flow/close_limits.tcl,5_6_limits)
+
+# the limit round writes its extraction after its database
+$(foreach corner,slow typ fast,$(FLOW_BUILD)/5_6_limits_$(corner).spef): $(FLOW_BUILD)/5_6_limits.odb
+	@test -f $@ || { echo "$@ is missing: the limit round writes it"; exit 1; }
+
+# the clock round on the limit round's routed database, timed on its extraction; on trial, so the finish
+# stage still reads the limit round
+$(FLOW_STAMPS)/close_clock.sha: $(FLOW_BUILD)/5_6_limits.odb $(foreach corner,slow typ fast,$(FLOW_BUILD)/5_6_limits_$(corner).spef) flow/close_clock.tcl flow/route_round.tcl $(FLOW_COMMON) $(FLOW_ROUTE) flow/diode_split.tcl flow/route_renew.tcl $(SDC_FILE) FORCE
+	$(call stage_inputs,$(DONT_USE_CELLS))
+
+$(FLOW_BUILD)/5_7_clock.odb: $(FLOW_STAMPS)/close_clock.sha
+	$(call openroad_stage,flow/close_clock.tcl,5_7_clock)
 
 $(FLOW_STAMPS)/finish.sha: $(FLOW_BUILD)/5_6_limits.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FILE) FORCE
 	$(call stage_inputs,)
