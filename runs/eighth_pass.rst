@@ -381,7 +381,8 @@ SRAM input from 95% of its limit (0.57 ns). It sized eight ``sg13g2_buf_2`` to
 routed 37 changed nets again: 0 router violations, every net wired, and on its
 own extraction -0.09 / -0.24 ns setup and +0.02 ns hold, no pin over its slew
 or load limit, and the clock leaf's fanout of 11 (its four diodes) as the only
-line of the fanout report. Its GDS and sign-off have not been run.
+line of the fanout report. ``make gds THREADS=12`` finished it (fill, the same
+figures) and streamed the GDS.
 
 ECO on the sizing round
 -----------------------
@@ -390,13 +391,139 @@ ECO on the sizing round
 added, 0 moved, 216 nets changed, longest new output 926.8 um, 0 router
 violations, and on the flow's extraction -1.01 / -1.26 ns setup (worst
 ``command_rdata[8]``, the register file's read of the new status bits) and
-+0.02 ns hold, with one data net at fanout 9 (``place32220``) beside the five
-slew misses of the base. Its whole sign-off run (``signoff run
-signoff/ttes_eco.toml --record -j 6``) had just started when this was written;
-its worst path has not been read.
++0.02 ns hold. Its whole sign-off run (``signoff run signoff/ttes_eco.toml
+--record -j 6``) read SIGNOFF FAIL on slack and electrical:
 
-What was not run on this RTL: the GDS of the limit round and everything after
-it, the ECO on the limit round, the hand-off views, the project's checks on
-either routed database (``make check_clock``, ``make scan_shift``, the
-floorplan, SRAM, reset-view and macro checks, ``make xcheck``), and ``make
-signoff`` as one command.
+* setup -0.8806 ns at slow, ``command_addr[11]`` to ``command_rdata[8]``. The
+  edit put the event bit's gate (``late_drop_a_event_rdata``) at the mean of
+  its inputs, 220 um from the register, so the base's read multiplexer (0.84 ns
+  of slack in the base) drove that wire (1.03 ns at 0.99 ns slew) and passed
+  two gates (0.70 and 0.29 ns) instead of none;
+* fanout 9 on ``place32220``, the reset leaf of channel A's late-term
+  register, which the new flag's reset pin joined at eight loads;
+* the base's five SRAM data inputs over their slew limit.
+
+The gate edit now merges the flag and CONFIG's revision bit first, so that the
+base's term passes one gate beside ``command_rdata[8]``, and a new flag's reset
+and scan-enable pins join the nearest net up their trees with room for one more
+load (commit e19be5c).
+
+Sign-off of the limit round
+---------------------------
+
+``signoff run signoff/ttes.toml --record -j 8`` on the limit round's GDS, in
+1 h 5 min: SIGNOFF PASS, 30 groups passed, frozen, rebuilt, levels and record
+not applicable (``runs/eighth_pass_signoff.txt``, figures in
+``runs/signoff.csv``). The hand-off views of the base were built first, so the
+faults group's abstract pin-order fault had its LEF (faults 6 of 6). Setup and
+hold as sign-off reads them (both modes give the same hold)::
+
+    slow     setup +0.081 ns  g_rx[0].u_rx_port.time_base[2] to window_open[1]
+    slow     hold  +0.070 ns  u_rx_staging_a.u_sram/A_DIN[27]
+    typical  hold  +0.054 ns  u_rx_staging_a.u_sram/A_DIN[27]
+    fast     hold  +0.017 ns  rx_c_data[17] to channel C's in_data[17]
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sizing round
+     - limit round
+   * - worst SRAM input slew at slow (limit 0.5952 ns)
+     - 0.6412 ns, five pins over
+     - 0.5346 ns (``u_window_table`` ``A_DIN[51]``)
+   * - setup at slow
+     - +0.081 ns
+     - +0.081 ns
+   * - hold at fast
+     - +0.017 ns
+     - +0.017 ns
+   * - worst load
+     - 
+     - 54.71 fF of 64 (``u_tx_buffer_1`` ``B_DOUT[25]``)
+   * - clock-pin slew at typical (limit 150 ps)
+     - 
+     - 147.36 ps
+   * - port-register skew at slow
+     - 
+     - 0.138 ns of 0.5
+   * - static IR drop
+     - 
+     - 0.251% VDD, 0.240% VSS
+   * - power at typical
+     - 92.3 mW
+     - 92.27 mW
+
+DRC ran the kit's 862 rules with 0 markers (SRAMs as black boxes, density not
+checked), LVS compared 236,708 instances with 0 opens and 0 shorts, and
+gate-level simulation passed 16 of 16 runs.
+
+.. image:: eighth_final.png
+
+The limit round's GDS (``make final_image``, ``flow/layout_image.py``): SRAMs
+in grey, the power grid's straps in black, signal wires by layer.
+
+ECO on the limit round
+----------------------
+
+``make eco_gds ECO_THREADS=6`` with the edit of e19be5c on the limit round's
+final database: 92 cells added, 0 moved by the script's count, 216 nets
+changed, 0 router violations, and on the flow's extraction -0.09 / -0.24 ns
+setup (the base's worst path; the worst through the edit's nets is
+``write_ptr[8]`` of channel A at +0.09 ns) and +0.02 ns hold, no slew or load
+miss. ``signoff run signoff/ttes_eco.toml --record -j 6``: SIGNOFF PASS, 31
+groups passed (``runs/eighth_eco_signoff.txt``). Setup +0.081 ns and hold
++0.070 / +0.054 / +0.0197 ns (slow, typical, fast); sign-off counts 94 cells
+added and 3 moved (97 against the limit of 300), 0 changes to ports, pins, pin
+order, outline and clock tree; power 92.30 mW, IR 0.251%; DRC, LVS and
+gate-level simulation (18 of 18, the revision's ``late_drop`` run among them)
+pass.
+
+Project checks
+--------------
+
+On both final databases: ``make scan_shift`` (eight chains, 1,415 to 1,416
+flip-flops and 95 on ``clk_reg``; SCAN SHIFT PASS), ``make check_floorplan
+check_sram check_reset_view`` (base, ``SCAN_CHAINS=8``), ``make
+check_reset_view`` and ``make check_eco_macros`` on the ECO (8 macros keep
+their places), the late-term leaf check of ``make check_clock`` (two leaves of
+at most 7 sinks within 30 um of each window-closed register, the flag on one of
+them in the ECO), ``make xcheck`` (XCHECK PASS) and ``make handoff`` (abstract
+pin check: 463 pins on 3 edges in the order of the table) pass.
+
+The clock skew check of ``make check_clock`` fails on both, against the
+project's own bound of 0.30 ns either side of the register mean::
+
+    clk_core slow registers  9907  insertion min 1.613 mean 1.862 max 2.215 ns  skew 0.602 ns
+    FAIL  clk_core at slow: registers from 1.613 to 2.215 ns, more than 0.300 ns from the mean 1.862
+    clk_core fast registers  9907  insertion min 0.695 mean 0.826 max 1.035 ns  skew 0.340 ns
+    clk_core slow sram lead over the register mean: average 0.325 ns, from 0.235 to 0.436 ns
+
+The latest register is 0.353 ns after the mean, and 84 registers in 14 groups
+are more than 0.27 ns after it (a scratch trace of the clock path of each, on
+the routed database's extraction): nine groups behind clock gates whose clock input hangs on a chain
+of up to four delay buffers that the clock stage added on placement estimates
+(``clock_gate_copy_38`` at 2.215 ns behind ``delaybuf_78`` to ``81``), or on a
+leaf of its own (``clock_gate_copy_19``, 33 registers of channel B's receive
+port at up to 2.197 ns), and five leaves below ``clkbuf_8_238_0`` at 1.964 ns,
+which a 640 um branch from ``clock_buffer_copy_21`` feeds. Sign-off's clock
+group, which holds port registers to 0.5 ns of the mean, passes with 0.138 ns.
+
+Clock round
+-----------
+
+``make close_clock`` (``flow/close_clock.tcl``) is the scripted stage for that
+miss, between the limit round and the finish stage. It moves the clock input of
+each late group's clock gate, or of its leaf where no gate is on the way, to the
+ungated tree net whose arrival brings the group's latest register nearest
+0.18 ns after the mean, removes the delay buffers left with no load, routes the
+changed nets again, and repairs hold with buffers where the moves left a miss.
+On the limit round it moved all 14 groups (estimated shifts -0.09 to -0.18 ns)
+and removed seven delay buffers and ``clkbuf_8_238_0``. Its first start also
+sized for setup and repaired loads on the extraction: that changed about 120
+nets, whose second route went round the other wires and read -1.15 /
+-313.69 ns setup, so the stage now repairs hold alone after the moves, and routes
+the hold buffers' nets with the critical-net preference and resistance-aware
+mode.
+
+What was not run on this RTL: ``make signoff`` as one command.

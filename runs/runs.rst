@@ -604,8 +604,10 @@ placement.rst.
      - 0
      - 0 router violations
      -
-     - 92 cells added, 0 moved; worst ``command_rdata[8]``; its sign-off run
-       had not ended
+     - 92 cells added, 0 moved; worst ``command_rdata[8]``; its sign-off
+       (``signoff run signoff/ttes_eco.toml --record``) FAIL on slack
+       (-0.8806 ns there) and electrical (fanout 9 on a reset leaf, the base's
+       SRAM inputs); edit mended in e19be5c
    * - eighth pass, limit round (flow of 9ca1284)
      - ad595fb
      - limit round, its own extraction
@@ -615,5 +617,43 @@ placement.rst.
      - 0
      - 0 router violations
      -
-     - eight SRAM-input drivers one size up; no slew or load miss left; GDS
-       and sign-off not run
+     - eight SRAM-input drivers one size up; no slew or load miss left
+   * - eighth pass, limit round, whole sign-off (eighth_pass.rst,
+       eighth_pass_signoff.txt, signoff.csv)
+     - ad595fb
+     - GDS, ``signoff run signoff/ttes.toml --record``: SIGNOFF PASS
+     - +0.081
+     - 0
+     - +0.017 (fast)
+     - 0
+     - clean (kit's deck)
+     - 1.442 + 1.133
+     - 30 groups pass; worst SRAM input slew 0.5346 ns (limit 0.5952); power
+       92.27 mW, IR 0.251% VDD; the project's clock skew check fails
+       (registers up to 0.353 ns after the mean, bound 0.30)
+   * - late-frame drop ECO on the eighth pass's limit round (eighth_pass.rst,
+       eighth_eco_signoff.txt, signoff.csv)
+     - ad595fb + ``eco/late_drop_rtl.patch``
+     - GDS, ``signoff run signoff/ttes_eco.toml --record``: SIGNOFF PASS
+     - +0.081
+     - 0
+     - +0.0197 (fast)
+     - 0
+     - clean (kit's deck)
+     - 1.444 + 1.133
+     - 31 groups pass; 97 cells added or moved by sign-off's count, frozen
+       ports, pins, outline and tree unchanged; flow's extraction -0.09 ns
+       (the base's path), +0.09 ns through the edit; the project's clock skew
+       check fails as on the base
+   * - eighth pass, clock round, first start (flow/close_clock.tcl with
+       sizing, eighth_pass.rst)
+     - ad595fb
+     - clock round, its own extraction
+     - -1.15
+     - -313.69
+     - +0.02
+     - 0
+     - 0 router violations
+     -
+     - 14 late clock groups moved; the sizing and load repair after the
+       moves changed about 120 nets, whose route went round the others

@@ -13,55 +13,29 @@ staging.
 
 ![routed layout](runs/final.png)
 
-**Neither revision of the current RTL is signed off yet.** The RTL was changed
-after the seventh routed pass to mend four faults that failing bench cases
-showed (redundancy decisions out of end order, a rate-constrained frame that
-fits no gap between slots holding the queue, the core reset reaching the
-register handshake as data, windows loaded late when as many open as close) and
-to give the late-frame drop revision its three status flip-flops, with the
-review of those repairs (doc/design_review.rst, rows D1 to D4 and S7 to S17).
-The bench, coverage and mutants pass on the new RTL, and the Murphi models pass
-with the new decision order. Its layout, the eighth pass (runs/eighth_pass.rst),
-has passed the global route stage since the floorplan keeps the placer out of
-the channels between the east SRAMs, where it had put the window bank's entries
-and the route could not converge (commit 7ca583d: -1.63 ns setup after the
-stage's repair, 0 overflow), and it has been routed and repaired (route repair:
--1.50 / -93.40 ns setup, +0.03 ns hold, 0 router violations, on the flow's
-extraction). Its closure round (flow of commit 3362a7f) routed with 0 overflow and 0
-router violations but read -1.24 / -52.29 ns setup on its own extraction, on
-nets that its route took round the wires of all the others. The sizing round
-(flow of commit abdcd28) routes such detoured nets on failing paths again with
-the router's critical-net preference and resistance-aware mode, and reads
--0.09 / -0.24 ns setup and +0.02 ns hold on its own extraction (the flow's
-extraction read about 0.3 ns worse than sign-off's on the seventh pass), with
-five window-table data inputs at 0.61 to 0.64 ns of slew against 0.60 and one
-clock leaf at fanout 11 (four antenna diodes) against 8. Its GDS was judged by
-the whole sign-off run (`signoff run signoff/ttes.toml --record`,
-runs/eighth_pass_signoff.txt; its figures now fill runs/signoff.csv): SIGNOFF
-FAIL. Slack passes (setup +0.081 ns at slow, hold +0.017 ns at fast), as do
-clocks, DRC, LVS, gate-level simulation, IR and 22 other groups; electrical
-fails on the five SRAM data inputs (up to 0.6412 ns against 0.5952), and
-faults on two of the project's own planted faults (one patch no longer applied
-to the repaired register port and is rewritten; the other needs the hand-off
-LEF, not yet built for this pass). Sign-off counts the diodes as
-capacitance, not fanout. A limit round (`make close_limits`, commit
-9ca1284) now sizes those drivers, and routed it leaves no pin over its slew
-or load limit on the flow's extraction (-0.09 ns setup, +0.02 ns hold); its
-GDS and sign-off have not been run. The ECO on the sizing round reads -1.01 ns setup on the
-flow's extraction (the new status bits' read path); its sign-off run had not
-ended. The picture and the layout figures below are those of the seventh
-pass.
+**Both revisions of the current RTL read SIGNOFF PASS**, on the eighth
+routed pass: the RTL of commit ad595fb (the repairs of four faults that
+failing bench cases showed on the seventh pass, and the late-frame drop
+revision's three status flip-flops; doc/design_review.rst, rows D1 to D4 and
+S7 to S17), built by the flow of commit 9ca1284 (`make gds`, the route repair,
+closure, sizing and limit rounds on the routed design), and its ECO by the
+gate edit of commit e19be5c (`make eco_gds`). The runs are `signoff run
+signoff/ttes.toml --record` and `signoff run signoff/ttes_eco.toml
+--record` (runs/eighth_pass_signoff.txt, runs/eighth_eco_signoff.txt; their
+figures fill runs/signoff.csv), and the figures below come from them. One of
+the project's own targets is missed on both: the clock skew check of `make
+check_clock` reads registers up to 0.353 ns after the register mean against
+the project's bound of 0.30 ns. A scripted clock round (`make close_clock`,
+not yet in the flow's chain) is under trial for it, and `make signoff` as one
+command has not been run on this RTL. The record of the pass is
+runs/eighth_pass.rst.
 
 The seventh pass, the RTL of commit 65c0d26 built by the flow of commit
-423a895, read SIGNOFF PASS in both revisions (`signoff run
-signoff/ttes.toml --record` and `signoff run signoff/ttes_eco.toml
---record`, runs/seventh_pass_signoff.txt, runs/eco_signoff.txt; the
-figures that they wrote to runs/signoff.csv are those of commit 0b331e7), and both passed sign-off's release bars
-(runs/release_signoff.txt). It is kept as the record of what the flow
-closes; its RTL is no longer the current one. The flow of that pass is
-unchanged; the ECO's gate edit (`eco/late_drop_edit.tcl`) now also adds the
-three flip-flops and has not yet run on a routed base. The ECO scripts at
-commit ffa1c7b are those that the seventh pass's ECO ran.
+423a895, read SIGNOFF PASS in both revisions and passed sign-off's release
+bars (runs/seventh_pass_signoff.txt, runs/eco_signoff.txt,
+runs/release_signoff.txt; its figures in runs/signoff.csv are those of commit
+0b331e7). The ECO scripts at commit ffa1c7b are those that the seventh pass's
+ECO ran.
 
 ## Release 1.0
 
@@ -73,33 +47,32 @@ this README replace it.
 
 ## Targets and results
 
-Layout figures come from the seventh pass's whole sign-off run (RTL of
-65c0d26, flow of 423a895, `signoff run signoff/ttes.toml --record`), unless
-the row names another run; that RTL is not the current one, so "met" there
-is met on the seventh pass only. Bench and synthesis figures are of the current
-RTL. "CI" is `.ci/run`. Records of the runs are in [runs/](runs/).
+Layout figures come from the eighth pass's whole sign-off runs (RTL of
+ad595fb, flow of 9ca1284, ECO edit of e19be5c), unless the row names another
+run. Bench and synthesis figures are of the current RTL. "CI" is `.ci/run`.
+Records of the runs are in [runs/](runs/).
 
 | target | required | measured | run | state |
 | --- | --- | --- | --- | --- |
-| core clock, setup at slow 1.08 V 125 C | 8.70 ns, 0.26 ns uncertainty, 5% OCV | +0.258 ns (worst: `u_rx_staging_c` read data to the host output word) | seventh pass | met on the seventh pass |
-| hold, every corner | 0.05 ns uncertainty | +0.116 ns slow, +0.091 ns typical, +0.0149 ns fast, both modes | seventh pass, timing groups (runs/seventh_pass.rst) | met on the seventh pass |
-| register-port clock and crossings | 40 ns, asynchronous | crossings, constraints and exceptions pass in both modes | seventh pass | met on the seventh pass |
-| receive throughput | at least 3678 Mb/s per channel | 3678.2 Mb/s | bench `workload` on the current RTL, CI | met in RTL simulation |
-| transmit latency, slot to first word | at most 6 cycles, spread 0 | 5 cycles, spread 0 | bench `workload` on the current RTL, CI | met in RTL simulation |
-| utilization at RTL freeze | 52% | 51.9% on the L-shaped core of the 2645 x 1890 um die (die 4.999 mm2) at freeze; 54.1% for the current RTL on the same outline | seventh pass goals; eighth pass placement | met at freeze; the outline stays as fixed then |
-| global route | no overflow | 0 overflow | seventh pass | met on the seventh pass |
-| size | about 32,000 cells (ceiling 64,000) | 62,191 synthesized cells at `RX_WINDOWS` 8 (57,404 on the seventh pass) | eighth pass synthesis | above the estimate, within the ceiling |
-| static IR drop | 3% per rail | 0.324% VDD, 0.259% VSS, fed only at the assumed strap crossings (599 VDD and 595 VSS points); power 94.9 mW at typical | seventh pass | met on the seventh pass |
-| gate-level simulation | every run, 4 starts, both netlists | 16 of 16 items pass | seventh pass | met on the seventh pass |
-| RTL check, equivalence | the final netlist matches the RTL; proved | pass | seventh pass | met on the seventh pass |
-| DRC (kit's deck) | clean | 0 markers of 862 rules; SRAMs as black boxes, density not checked | seventh pass | met on the seventh pass |
-| LVS, routing check and extraction | clean | 0 opens, 0 shorts; every net wired and extracted | seventh pass | met on the seventh pass |
-| antennas, router check | clean | pass | seventh pass | met on the seventh pass |
-| slew, capacitance, fanout | Liberty limits, 300 fF, 8 | no pin over any limit; worst SRAM output 54.83 fF at slow | seventh pass | met on the seventh pass |
-| clock-pin slew | 150 ps at typical | 90.105 ps, 0 of 9,323 pins over | seventh pass | met on the seventh pass |
-| port-register skew | within 0.5 ns of the mean | 0.223 ns | seventh pass | met on the seventh pass |
-| clock insertion and skew | own bound: registers within 0.30 ns of the mean; SRAMs about 0.3 ns early | mean 1.757 ns at slow, registers 1.517 to 1.975 ns; SRAMs 0.209 to 0.389 ns early, 0.298 ns on average | seventh pass, `make check_clock` on its final database | met on the seventh pass |
-| late-frame drop ECO | at most 300 cells added or moved, frozen ports, pins, outline and tree; the base's targets | 75 cells added or moved (sign-off's count), 0 changes to ports, pins, pin order, outline and tree; setup +0.2536 ns, hold +0.115 / +0.091 / +0.0195 ns; no slew, load or fanout miss; clock-pin slew 90.105 ps; DRC, LVS, gatesim, IR (0.324%) pass; macro places, clock and scan shift checks pass | ECO on the seventh pass, `signoff run signoff/ttes_eco.toml --record` (runs/eco.rst, runs/eco_signoff.txt), an edit that added no flip-flop | met on the seventh pass; the edit with the three flip-flops not yet run |
+| core clock, setup at slow 1.08 V 125 C | 8.70 ns, 0.26 ns uncertainty, 5% OCV | +0.081 ns (worst: channel A's `time_base` copy to its `window_open` register) | `signoff run signoff/ttes.toml --record` | met |
+| hold, every corner | 0.05 ns uncertainty | +0.070 ns slow, +0.054 ns typical, +0.0175 ns fast, both modes | same run, timing groups | met |
+| register-port clock and crossings | 40 ns, asynchronous | crossings, constraints and exceptions pass in both modes | same run | met |
+| receive throughput | at least 3678 Mb/s per channel | 3678.2 Mb/s | bench `workload`, CI and sign-off | met in RTL simulation |
+| transmit latency, slot to first word | at most 6 cycles, spread 0 | 5 cycles, spread 0 | bench `workload`, CI and sign-off | met in RTL simulation |
+| utilization at RTL freeze | 52% | 51.9% on the L-shaped core of the 2645 x 1890 um die (die 4.999 mm2) at freeze; 54.1% for the current RTL on the same outline at placement, 52.6% of the core by sign-off's count after routing | seventh pass goals; eighth pass | met at freeze; the outline stays as fixed then |
+| global route | no overflow | 0 overflow | eighth pass, global route stage (runs/eighth_pass.rst) | met |
+| size | about 32,000 cells (ceiling 64,000) | 62,183 synthesized cells at `RX_WINDOWS` 8 | sign-off's size group | above the estimate, within the ceiling |
+| static IR drop | 3% per rail | 0.251% VDD, 0.240% VSS, fed only at the assumed strap crossings (599 VDD and 595 VSS points); power 92.27 mW at typical | same run | met |
+| gate-level simulation | every run, 4 starts, both netlists | 16 of 16 items pass (18 of 18 on the ECO) | both runs | met |
+| RTL check, equivalence | the final netlist matches the RTL; proved | pass | both runs | met |
+| DRC (kit's deck) | clean | 0 markers of 862 rules; SRAMs as black boxes, density not checked | both runs | met |
+| LVS, routing check and extraction | clean | 0 opens, 0 shorts; every net wired and extracted | both runs | met |
+| antennas, router check | clean | pass | both runs | met |
+| slew, capacitance, fanout | Liberty limits, 300 fF, 8 | no pin over any limit; worst SRAM input slew 0.5346 ns of 0.5952, worst SRAM output 54.71 fF of 64 at slow | both runs | met |
+| clock-pin slew | 150 ps at typical | 147.36 ps, 0 of 10,002 pins over | same run | met |
+| port-register skew | within 0.5 ns of the mean | 0.138 ns | same run | met |
+| clock insertion and skew | own bound: registers within 0.30 ns of the mean; SRAMs about 0.3 ns early | mean 1.862 ns at slow, registers 1.613 to 2.215 ns (0.353 ns after the mean); SRAMs 0.235 to 0.436 ns early, 0.325 ns on average | `make check_clock` on both final databases | missed by 0.053 ns; the clock round is under trial |
+| late-frame drop ECO | at most 300 cells added or moved, frozen ports, pins, outline and tree; the base's targets | 97 cells added or moved (sign-off's count), three new scan flip-flops on leaves beside the window-closed registers, 0 changes to ports, pins, pin order, outline and tree; setup +0.081 ns, hold +0.070 / +0.054 / +0.0197 ns; no slew, load or fanout miss; DRC, LVS, gatesim, IR (0.251%) pass; macro places, scan shift and late-term leaf checks pass | `signoff run signoff/ttes_eco.toml --record` (runs/eighth_eco_signoff.txt) | met, but for the clock skew bound as on the base |
 
 ## What is closed and what is open
 
@@ -144,7 +117,8 @@ Closed:
   moved or split, tree buffers copied down to 8 loads, trunk nets at double
   spacing on Metal3 to Metal5, the SRAM branch about 0.3 ns early, and free
   leaves beside each window-closed register (doc/floorplan.rst, Clock trees;
-  `make check_clock` passes on the seventh pass's final database).
+  `make check_clock` passes on the seventh pass's final database, and its skew
+  bound fails on the eighth's, under Open).
 * Global route without overflow, detailed route on Metal1 to Metal5 with no
   router violation, antenna repair, a route repair stage on the extracted
   database that routes globally in full after its repair and stops on any net
@@ -156,9 +130,10 @@ Closed:
   load limit on the extraction one size up, SRAM outputs near theirs
   buffered, and nets on failing paths routed at over 1.5 times their
   half-perimeter routed again with the global router's critical-net
-  preference and resistance-aware mode), fill without decap cells, and the GDS with pins on the label
-  layer. The seventh pass of this flow reads SIGNOFF PASS (above), on the
-  RTL before the repairs.
+  preference and resistance-aware mode), a limit round (`make close_limits`:
+  drivers of nets with a pin over its slew limit, and of SRAM inputs from 95%
+  of theirs, one size up), fill without decap cells, and the GDS with pins on
+  the label layer. The eighth pass of this flow reads SIGNOFF PASS (above).
 * Sign-off configuration: crossings of the register handshake and both resets,
   scan as inserted, the drop analysis fed only at the assumed chip strap
   crossings (integration notes).
@@ -172,8 +147,8 @@ Closed:
   window-closed register and after it in its scan chain, and its own sign-off
   configuration (`signoff/ttes_eco.toml`) with the frozen ports, pins, outline
   and clock tree (the three new sinks excepted, with the reason) and the
-  300-cell goal. The edit has not yet run on a routed base of the current RTL.
-* Hand-off views (`make handoff`), built for the base's seventh pass: GDS, LEF abstract with
+  300-cell goal. On the eighth pass it reads SIGNOFF PASS.
+* Hand-off views (`make handoff`), built for both revisions of the eighth pass: GDS, LEF abstract with
   the L outline and the pin order of the integration notes (held by `make
   check_lef_pins`), Liberty models at slow, typical and fast, each written in
   a session of its own, netlists with and without supplies, SPEF and the SDC
@@ -187,47 +162,42 @@ Closed:
   when their databases exist. The feed-point list is held to the grid in CI and was seen
   to fail on an edited point.
 
-Open (each in `signoff/pending` with its figure):
+Open (the first is the row `clock-skew` of `signoff/pending`):
 
-* The current RTL is not laid out and signed off (`eighth-pass`). The
-  repairs raised the utilization of the locked outline from 51.9% to 54.1%.
-  Three attempts at the global route stage with the placer free to fill the
-  channels between the east SRAMs did not converge (the repair inside the
-  router's incremental mode stopped on its congestion error; outside it, the
-  full route after the repair left 3 congested cells after 30 iterations, and
-  had not converged after 50); a placement density of 0.55 was tried and
-  stopped. With those channels blocked for placement outside a pin band, the
-  stage passes (-1.63 / -150.28 ns setup on the routed estimate, hold -0.49 ns
-  left to the route repair; runs/eighth_pass.rst, East channels blocked).
-  Detailed route (0 violations, -3.93 ns) and route repair (-1.50 / -93.40
-  ns, hold +0.03 ns) followed; the closure round removed the setup repair's
-  buffer chains (206) and read -1.24 / -52.29 ns routed; the sizing round,
-  which routes the detoured nets on failing paths again (19 nets), reads
-  -0.09 / -0.24 ns setup and +0.02 ns hold on the flow's extraction; its
-  whole sign-off run passes slack (+0.081 ns setup, +0.017 ns hold) and 25
-  other groups and fails electrical on five SRAM data inputs over their slew
-  limit (runs/eighth_pass.rst, Sign-off of the sizing round). Still to
-  finish: the limit round that sizes their drivers (commit 9ca1284) and the
-  GDS and whole sign-off after it, the ECO on that base (on the sizing round
-  it read -1.01 ns setup, worst on the new status bits' read path), its
-  sign-off run, the hand-off views and the project's checks on both routed
-  databases.
+* The project's clock skew bound (`clock-skew`): on both final databases
+  of the eighth pass, registers arrive from 1.613 to 2.215 ns at slow
+  against a mean of 1.862 ns, 0.353 ns after it where the bound is 0.30 ns.
+  The late ones are 14 groups behind clock gates on chains of delay buffers
+  or leaves of their own, and five leaves below one long branch, which the
+  clock stage balanced on placement estimates (runs/eighth_pass.rst, Project
+  checks). The clock round (`make close_clock`, `flow/close_clock.tcl`) moves
+  each group's clock input to an earlier tree net; its first start moved all
+  14 and then lost setup (-1.15 ns) in the route of the nets that its sizing
+  changed, and it now repairs hold alone after the moves. It is not yet in
+  the chain that `make gds` builds, and both revisions would need their
+  sign-off again after it.
 * The window loader's rate is a limit that the requirements do not name
   (review row S8): a schedule must open no more than `RX_WINDOWS` windows
   within 16 x `RX_WINDOWS` cycles (1.11 us at 8). That rule is sufficient, not
   necessary; windows shorter than about a microsecond in groups of eight can
   miss it.
 
-Not run: `make signoff` as one command, on either RTL. For the seventh pass
-its parts were run one by one on the same files: the flow from an empty build
-folder (`make gds`, stage by stage at the thread counts named under
-Building), the ECO (`make eco_gds ECO_THREADS=6` on a copy of the base's final
-database), both whole sign-off runs, the hand-off views and the project's
-checks, and the release bars (`signoff run --release`) passed on both
-revisions (runs/release_signoff.txt). The whole recipe takes about ten hours
-from an empty build folder.
+Not run: `make signoff` as one command, on either RTL, and the release bars
+(`signoff run --release`) on the eighth pass. Its parts were run one by one on
+the same files: the flow (`make gds`, stage by stage at the thread counts
+named under Building), the ECO (`make eco_gds ECO_THREADS=6`), both whole
+sign-off runs, the hand-off views and the project's checks. For the seventh
+pass the release bars passed on both revisions (runs/release_signoff.txt). The
+whole recipe takes about ten hours from an empty build folder.
 
 Weaknesses that fail no check, listed so that they are not lost:
+
+* Frames of three words back to back on all three channels take every
+  window-table slot with link row reads, so a redundancy decision waits until
+  they stop (e + 67 in the case run by a scratch probe of the RTL); the
+  interface and specification state it. The receive pipeline's bound of 24
+  cycles from a frame's last word to its descriptor holds only without such a
+  storm.
 
 * Channel A's logic is spread along the west strip and the south instead of
   under its staging buffer, and the transmit buffers stand away from the host
