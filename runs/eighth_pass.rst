@@ -526,4 +526,29 @@ nets, whose second route went round the other wires and read -1.15 /
 the hold buffers' nets with the critical-net preference and resistance-aware
 mode.
 
+Its second start (``make close_clock THREADS=8``, flow of a543e71, 50 min) made
+the same 14 moves and routed 11 changed nets with 0 router violations; on the
+extraction after that route, -0.086 / -0.24 ns setup and -0.054 ns hold. The
+hold repair then found 22 endpoints and inserted no buffer, 32 nets were
+routed again (0 router violations, wire length within 140 um of the first
+route), and the stage's second extraction in the same session read -1.03 /
+-316.65 ns with 98 pins over a slew or load limit. That figure is the
+session's and not the database's: a fresh session that reads
+``5_7_clock.odb`` and extracts it (a scratch script calling the flow's
+``extract_corners``) reads -0.09 / -0.24 ns setup and +0.02 ns hold, with no
+pin over a limit but the clock leaf's diode fanout; the cause of the second
+extraction's error in one session has not been found. ``make check_clock
+CLOCK_DB=build/ttes/5_7_clock.odb``::
+
+    clk_core slow registers  9907  insertion min 1.613 mean 1.861 max 2.176 ns  skew 0.563 ns
+    FAIL  clk_core at slow: registers from 1.613 to 2.176 ns, more than 0.300 ns from the mean 1.861
+
+The 14 groups moved are within the bound; one leaf that was not late before
+is now over it by 0.015 ns: ``clkbuf_leaf_734_clk_core_regs`` (seven
+``load_close_time`` registers at 2.176 ns), behind ``clock_leaf_copy_7``,
+which a 0.44 ns wire from ``clock_buffer_copy_21`` feeds. The round needs a
+second pass of moves on its own routed result, and its repair and route
+after the moves need a session of their own. The round is not in the chain
+of ``make gds``, and neither revision's sign-off has been run on it.
+
 What was not run on this RTL: ``make signoff`` as one command.

@@ -657,3 +657,16 @@ placement.rst.
      -
      - 14 late clock groups moved; the sizing and load repair after the
        moves changed about 120 nets, whose route went round the others
+   * - eighth pass, clock round, second start (flow of a543e71,
+       eighth_pass.rst)
+     - ad595fb
+     - clock round; a fresh session's extraction of its database
+     - -0.09
+     - -0.24
+     - +0.02
+     - 0
+     - 0 router violations
+     -
+     - the same 14 moves; ``make check_clock``: registers 1.613 to 2.176 ns
+       against a mean of 1.861 ns, one leaf 0.015 ns over the 0.30 ns bound;
+       the stage's own second extraction in one session read -1.03 ns

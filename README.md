@@ -171,11 +171,16 @@ Open (the first is the row `clock-skew` of `signoff/pending`):
   or leaves of their own, and five leaves below one long branch, which the
   clock stage balanced on placement estimates (runs/eighth_pass.rst, Project
   checks). The clock round (`make close_clock`, `flow/close_clock.tcl`) moves
-  each group's clock input to an earlier tree net; its first start moved all
-  14 and then lost setup (-1.15 ns) in the route of the nets that its sizing
-  changed, and it now repairs hold alone after the moves. It is not yet in
-  the chain that `make gds` builds, and both revisions would need their
-  sign-off again after it.
+  each group's clock input to an earlier tree net. Its second start (flow of
+  a543e71) brought the 14 groups within the bound, and the check then reads
+  registers up to 2.176 ns against a mean of 1.861 ns: one leaf that was not
+  late before, seven registers behind a long branch, is 0.015 ns over. Setup
+  and hold stay as on the limit round (-0.09 ns and +0.02 ns on a fresh
+  extraction of its database), but the stage's own second extraction in one
+  session read -1.03 ns, for a cause not yet found, so its repair and route
+  after the moves need a session of their own. The round is not in the chain
+  that `make gds` builds, and both revisions would need their sign-off again
+  after it.
 * The window loader's rate is a limit that the requirements do not name
   (review row S8): a schedule must open no more than `RX_WINDOWS` windows
   within 16 x `RX_WINDOWS` cycles (1.11 us at 8). That rule is sufficient, not
