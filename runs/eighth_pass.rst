@@ -548,7 +548,15 @@ is now over it by 0.015 ns: ``clkbuf_leaf_734_clk_core_regs`` (seven
 ``load_close_time`` registers at 2.176 ns), behind ``clock_leaf_copy_7``,
 which a 0.44 ns wire from ``clock_buffer_copy_21`` feeds. The round needs a
 second pass of moves on its own routed result, and its repair and route
-after the moves need a session of their own. The round is not in the chain
+after the moves need a session of their own. The round's selection run again on
+its own result (a scratch copy of the script up to the moves, reading
+``5_7_clock.odb`` with a fresh extraction) finds three groups over 0.27 ns
+after the mean: that leaf, and two groups that were under it before and are
+now later because moved groups joined their nets (channel A's header gate,
+32 registers at up to 2.132 ns on ``clknet_leaf_2_clk_core``, and
+``clock_gate_copy_15``, 8 at 2.133 ns). The estimate of each move leaves out
+the load that it adds to its new net, so the moves are to be repeated on each
+routed result until no group is left. The round is not in the chain
 of ``make gds``, and neither revision's sign-off has been run on it.
 
 What was not run on this RTL: ``make signoff`` as one command.
