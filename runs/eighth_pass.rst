@@ -556,7 +556,12 @@ now later because moved groups joined their nets (channel A's header gate,
 32 registers at up to 2.132 ns on ``clknet_leaf_2_clk_core``, and
 ``clock_gate_copy_15``, 8 at 2.133 ns). The estimate of each move leaves out
 the load that it adds to its new net, so the moves are to be repeated on each
-routed result until no group is left. The round is not in the chain
+routed result until no group is left. A scratch second pass of the moves on a copy of
+``5_7_clock.odb`` (those three groups, 6 nets changed, in a session that had
+extracted the database first) stopped in the detailed router on DRT-1010,
+non-orthogonal wires on port nets at the die's edge (``tx_c_data[7]`` on
+Metal3, ``host_out_tdata[30]`` on Metal2 among them); that has not been
+understood. The round is not in the chain
 of ``make gds``, and neither revision's sign-off has been run on it.
 
 What was not run on this RTL: ``make signoff`` as one command.
