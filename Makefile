@@ -43,11 +43,13 @@ ci:
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb --out build/signoff/ci-early
 
 # both revisions to GDS, their hand-off views, the whole sign-off run of each, and the project's own checks
-# on each routed database; the ECO's sign-off also reads its synthesized netlist and its patched bench
+# on each routed database; the ECO's sign-off also reads its synthesized netlist and its patched bench.
+# SIGNOFF_FLAGS passes options to both sign-off runs, such as --record and -j
+SIGNOFF_FLAGS ?=
 signoff: gds eco_gds eco_synth eco_tb
 	$(MAKE) handoff
-	$(SIGNOFF) run $(CONFIG)
-	$(SIGNOFF) run signoff/ttes_eco.toml
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/ttes_eco.toml $(SIGNOFF_FLAGS)
 	$(MAKE) check_clock CLOCK_DB=$(FLOW_BUILD)/6_final.odb
 	$(MAKE) check_clock CLOCK_DB=$(ECO_BUILD)/6_final.odb
 	$(MAKE) scan_shift SCAN_DB=$(FLOW_BUILD)/6_final.odb

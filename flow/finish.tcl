@@ -1,5 +1,5 @@
 source [file dirname [info script]]/load.tcl
-read_db $out/5_6_limits.odb
+read_db $out/5_7_clock.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]

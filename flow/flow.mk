@@ -33,7 +33,7 @@ PLACE_DENSITY ?= 0.60
 # made setup and hold worse once routed (runs/sixth_pass.rst), so it is off
 CLOSE_CLOCK_SPLITS ?= 0
 
-export FLOW_BUILD RTL_FILES SDC_FILE THREADS SRAM_MASTERS DONT_USE_CELLS ABC_PERIOD_PS
+export FLOW_BUILD RTL_FILES SDC_FILE THREADS SRAM_MASTERS DONT_USE_CELLS ABC_PERIOD_PS OPENROAD
 export DIE_WIDTH DIE_HEIGHT NOTCH_WIDTH_PCT NOTCH_HEIGHT_PCT CORE_MARGIN MACRO_HALO MACRO_CHANNEL RX_REGION_HEIGHT EAST_CHANNEL CHANNEL_PIN_BAND
 export PLACE_DENSITY CLOSE_CLOCK_SPLITS
 
@@ -196,15 +196,19 @@ $(FLOW_BUILD)/5_6_limits.odb: $(FLOW_STAMPS)/close_limits.sha
 $(foreach corner,slow typ fast,$(FLOW_BUILD)/5_6_limits_$(corner).spef): $(FLOW_BUILD)/5_6_limits.odb
 	@test -f $@ || { echo "$@ is missing: the limit round writes it"; exit 1; }
 
-# the clock round on the limit round's routed database, timed on its extraction; on trial, so the finish
-# stage still reads the limit round
-$(FLOW_STAMPS)/close_clock.sha: $(FLOW_BUILD)/5_6_limits.odb $(foreach corner,slow typ fast,$(FLOW_BUILD)/5_6_limits_$(corner).spef) flow/close_clock.tcl flow/route_round.tcl $(FLOW_COMMON) $(FLOW_ROUTE) flow/diode_split.tcl flow/route_renew.tcl $(SDC_FILE) FORCE
+# the clock round on the limit round's routed database, timed on its extraction; each routed result is
+# extracted in a session of its own
+$(FLOW_STAMPS)/close_clock.sha: $(FLOW_BUILD)/5_6_limits.odb $(foreach corner,slow typ fast,$(FLOW_BUILD)/5_6_limits_$(corner).spef) flow/close_clock.tcl flow/extract.tcl flow/route_round.tcl $(FLOW_COMMON) $(FLOW_ROUTE) flow/diode_split.tcl flow/route_renew.tcl $(SDC_FILE) FORCE
 	$(call stage_inputs,$(DONT_USE_CELLS))
 
 $(FLOW_BUILD)/5_7_clock.odb: $(FLOW_STAMPS)/close_clock.sha
 	$(call openroad_stage,flow/close_clock.tcl,5_7_clock)
 
-$(FLOW_STAMPS)/finish.sha: $(FLOW_BUILD)/5_6_limits.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FILE) FORCE
+# the clock round writes its extraction with its database
+$(foreach corner,slow typ fast,$(FLOW_BUILD)/5_7_clock_$(corner).spef): $(FLOW_BUILD)/5_7_clock.odb
+	@test -f $@ || { echo "$@ is missing: the clock round writes it"; exit 1; }
+
+$(FLOW_STAMPS)/finish.sha: $(FLOW_BUILD)/5_7_clock.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FILE) FORCE
 	$(call stage_inputs,)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_STAMPS)/finish.sha
