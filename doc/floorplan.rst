@@ -230,5 +230,13 @@ window-closed register (R11), split from the nearest leaf where needed.
 The skew budget is the project's own bound of 0.30 ns either side of the
 register mean at each corner (``make check_clock``), inside sign-off's 0.5 ns
 for port registers. It is judged on routed, extracted clock wires.
+The tree is built on placement estimates, and once routed some groups behind
+clock gates on chains of delay buffers, and leaves below one long branch,
+arrive later than the bound. A clock round on the routed design (``make
+close_clock``) moves each late group's gate, or its leaf, to the ungated tree
+net whose arrival brings its latest register about 0.18 ns after the mean, and
+routes the changed nets again; it repeats on each extracted result with
+shorter moves only, since the load that a move adds to its new net delays that
+net's other registers (runs/eighth_pass.rst, Clock round in the chain).
 
 ``clk_reg`` has its own small tree for the 93 register-port flip-flops.

@@ -564,4 +564,91 @@ Metal3, ``host_out_tdata[30]`` on Metal2 among them); that has not been
 understood. The round is not in the chain
 of ``make gds``, and neither revision's sign-off has been run on it.
 
-What was not run on this RTL: ``make signoff`` as one command.
+Clock round in the chain
+------------------------
+
+``make close_clock`` of the flow of f76e15a runs the moves in passes, each
+routed and then extracted by ``flow/extract.tcl`` in a session of its own. An
+extraction keeps its scaled values in the block and drops the router's
+patches, which explains both findings above: the database that the second
+start wrote after its first extraction was 169 MB against 118 MB, and a
+second extraction or a detailed route after an extraction in one session went
+wrong. The finish stage now reads ``5_7_clock.odb``.
+
+Three starts with stricter first passes were stopped (``make close_clock
+THREADS=12``, scripts before f76e15a). A rule that let a net take one group a
+pass, and only where the other registers below it stayed within 0.24 to
+0.29 ns after the mean, sent groups up to 393 um to nets of other branches;
+after the first pass's route, ``clock_gate_copy_22`` was at 2.331 ns and
+``clock_gate_copy_37`` at 2.356 ns (estimated 2.03 ns), leaves 698 and 706
+below ``clknet_8_236_0`` at 2.47 ns, and hold at -0.315 ns. The estimate of
+0.3 ps an um does not hold for such wires. The committed stage keeps the
+first pass of the second start (every group over 0.27 ns, up to 900 um),
+and its later passes take only groups over 0.285 ns within 200 um.
+
+Its run (flow of f76e15a, ``make close_clock THREADS=12``, 51 min):
+
+- pass 1: the same 14 moves as the second start, 11 nets routed again,
+  0 router violations; -0.086 ns setup, -0.054 ns hold on the extraction;
+- pass 2: one group over 0.285 ns, ``clkbuf_leaf_734_clk_core_regs`` (seven
+  registers at 2.176 ns), moved from ``clock_leaf_copy_net_7`` to
+  ``clknet_leaf_726_clk_core_regs`` (75 um), ``clock_leaf_copy_7`` removed;
+  2 nets routed, 0 router violations; -0.086 / -0.014 ns;
+- pass 3: no group over 0.285 ns;
+- hold repair: 19 endpoints found, no buffer inserted (the repair's own
+  figure went to +0.052 ns unchanged); its legalisation moved 16 cells and
+  32 nets were routed again, 0 router violations; -0.09 / -0.24 ns setup and
+  +0.02 ns hold on the last extraction. The flow's extraction read the same
+  -0.09 ns on the limit round, where sign-off read +0.081 ns.
+
+``make finish`` and ``make gds`` followed (``THREADS=12``), -0.09 ns setup and
++0.02 ns hold on the finish stage's extraction. ``make check_clock
+CLOCK_DB=build/ttes/6_final.odb`` (and the same on ``5_7_clock.odb``)::
+
+    clk_core slow registers  9907  insertion min 1.613 mean 1.861 max 2.133 ns  skew 0.521 ns
+    clk_core fast registers  9907  insertion min 0.695 mean 0.825 max 0.994 ns  skew 0.299 ns
+    clk_reg  slow registers    95  insertion min 0.425 mean 0.433 max 0.443 ns  skew 0.018 ns
+    clk_core slow sram lead over the register mean: average 0.323 ns, from 0.233 to 0.435 ns
+    clock skew check: passed
+    late-term leaf check: passed
+
+The latest register is 0.272 ns after the mean and the earliest 0.248 ns
+before it (bound 0.30). The layout image of this GDS is
+``eighth_clock_final.png``.
+
+.. image:: eighth_clock_final.png
+
+The flow script keeps a repeated block: the helper procedures of the stage are
+defined twice, identically (``duplicates`` reports lines 49 to 126 and 126 to
+204 of ``flow/close_clock.tcl``). Removing the copy changes the stage's
+content stamp, so it reruns the stage and everything after it; it has not been
+removed in this pass.
+
+Sign-off after the clock round
+------------------------------
+
+``make signoff THREADS=4 ECO_THREADS=12 HANDOFF_THREADS=4
+SIGNOFF_FLAGS="--record -j 12"`` (started 00:47 UTC on 25 December, after
+``make gds THREADS=12``): ``make eco_gds`` on the new base (0 router
+violations), the hand-off views of both revisions, the base's whole run, then
+the ECO's, then the project's checks. Its printed lines are
+``eighth_make_signoff.txt``.
+
+The base's whole run: SIGNOFF PASS (30 groups; record written). Setup
++0.0809 ns at slow (the same ``time_base`` to ``window_open`` path as on the
+limit round); hold +0.0699 / +0.0542 / +0.0163 ns at slow, typical and fast
+(fast: ``rx_c_data[17]`` to channel C's input register); worst SRAM input slew
+0.5346 of 0.5952 ns; clock-pin slew 147.36 ps of 150; port skew 0.137 ns;
+power 92.09 mW; IR 0.251% VDD, 0.240% VSS; DRC 0 markers, 862 rules; drc took
+4,108 s of the run.
+
+Beside it, ``signoff run --release -j 4`` on each revision
+(``eighth_release_signoff.txt``): the base's reads SIGNOFF PASS with the
+release bars (31 groups, the record within bounds; its drc line reports 590
+rules run); the ECO's read SIGNOFF FAIL on the record check alone, 95 ECO cells
+against the 97 recorded for the ECO on the limit round (bound 1.94), since it
+compared with runs/signoff.csv before ``make signoff`` recorded this ECO.
+
+``make check_clock CLOCK_DB=build/eco/6_final.odb``: registers 1.613 to
+2.134 ns against a mean of 1.860 ns at slow (9,910 registers); passed, and
+the late-term leaf check passed.

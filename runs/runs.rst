@@ -670,3 +670,43 @@ placement.rst.
      - the same 14 moves; ``make check_clock``: registers 1.613 to 2.176 ns
        against a mean of 1.861 ns, one leaf 0.015 ns over the 0.30 ns bound;
        the stage's own second extraction in one session read -1.03 ns
+   * - eighth pass, clock round in passes, stopped starts (flow/close_clock.tcl
+       before f76e15a, eighth_pass.rst)
+     - ad595fb
+     - clock round, first pass routed
+     - -0.09
+     - -0.30
+     - -0.315
+     - 0
+     - 0 router violations
+     -
+     - one group a net and a limit on the new net's other registers: groups
+       went up to 393 um to other branches and came out up to 0.3 ns later
+       than estimated; stopped in its second pass
+   * - eighth pass, clock round in the chain (flow of f76e15a,
+       ``make close_clock THREADS=12``, eighth_pass.rst)
+     - ad595fb
+     - clock round, extraction in a session of its own
+     - -0.09
+     - -0.24
+     - +0.02
+     - 0
+     - 0 router violations
+     -
+     - 14 groups, then leaf 734 alone; ``make check_clock`` passes on
+       5_7_clock.odb and 6_final.odb: registers 1.613 to 2.133 ns against a
+       mean of 1.861 ns at slow
+   * - eighth pass after the clock round, whole sign-off in ``make signoff``
+       (eighth_pass.rst, eighth_make_signoff.txt, signoff.csv)
+     - ad595fb
+     - GDS, ``signoff run signoff/ttes.toml --record -j 12``: SIGNOFF PASS;
+       ``--release``: SIGNOFF PASS
+     - +0.081
+     - 0
+     - +0.0163 (fast)
+     - 0
+     - clean (kit's deck)
+     - 1.442 + 1.133
+     - 30 groups pass (31 with the release bars); power 92.09 mW, IR 0.251%;
+       ``make check_clock`` passes (registers 1.613 to 2.133 ns, mean
+       1.861 ns)

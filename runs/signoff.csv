@@ -2,20 +2,20 @@ name,figure,value
 ttes,bench_rx_mbps,3678.2
 ttes,bench_tx_latency_max,5
 ttes,bench_tx_latency_min,5
-ttes,cell_area_um2,1.44233e+06
+ttes,cell_area_um2,1.44218e+06
 ttes,core_area_um2,4.90104e+06
 ttes,die_area_um2,4.99905e+06
 ttes,excepted_endpoints,5700
 ttes,exceptions,16
-ttes,hold_slack_ns,0.017476
+ttes,hold_slack_ns,0.016275
 ttes,max_delays_ns,48.7
 ttes,period_ns,8.7
-ttes,power_mw,92.2711
-ttes,setup_slack_ns,0.080976
+ttes,power_mw,92.0907
+ttes,setup_slack_ns,0.080909
 ttes,synth_cells,62183
 ttes,timed_endpoints,47233
 ttes,tx_latency_spread,0
-ttes,wire_length_um,6.56524e+06
+ttes,wire_length_um,6.56511e+06
 ttes_eco,bench_rx_mbps,3678.2
 ttes_eco,bench_tx_latency_max,5
 ttes_eco,bench_tx_latency_min,5
