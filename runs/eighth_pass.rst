@@ -652,3 +652,19 @@ compared with runs/signoff.csv before ``make signoff`` recorded this ECO.
 ``make check_clock CLOCK_DB=build/eco/6_final.odb``: registers 1.613 to
 2.134 ns against a mean of 1.860 ns at slow (9,910 registers); passed, and
 the late-term leaf check passed.
+
+The ECO's whole run (after ``make eco_gds`` on the new base: 92 cells added,
+none moved, 216 nets changed, 0 router violations): SIGNOFF PASS (31 groups;
+record written). 95 cells added or moved by sign-off's count, 0 changes to
+ports, pins, pin order, outline and tree; setup +0.0809 ns; hold +0.0699 /
++0.0542 / +0.0093 ns (fast: the same ``rx_c_data[17]`` input path as on the
+base); power 92.12 mW; DRC 0 markers, 862 rules.
+
+The project's checks in the same ``make signoff`` all passed:
+``make check_clock`` on both final databases (base 1.613 to 2.133 ns against
+1.861 ns, ECO 1.613 to 2.134 ns against 1.860 ns; late-term leaves), ``make
+scan_shift`` on both (eight chains flushed each; the ECO's chains 0 and 1
+hold 1,417 flip-flops with the three new ones), the floorplan, SRAM-input and
+reset-view checks on the base, the ECO's macro places and reset view, and
+``make xcheck``. ``make signoff`` ended at about 04:08 UTC, 3 h 20 min after
+its start.

@@ -710,3 +710,17 @@ placement.rst.
      - 30 groups pass (31 with the release bars); power 92.09 mW, IR 0.251%;
        ``make check_clock`` passes (registers 1.613 to 2.133 ns, mean
        1.861 ns)
+   * - late-frame drop ECO on the eighth pass after its clock round, in
+       ``make signoff`` (eighth_pass.rst, eighth_make_signoff.txt, signoff.csv)
+     - ad595fb + ``eco/late_drop_rtl.patch``
+     - GDS, ``signoff run signoff/ttes_eco.toml --record -j 12``: SIGNOFF
+       PASS
+     - +0.081
+     - 0
+     - +0.0093 (fast)
+     - 0
+     - clean (kit's deck)
+     - 1.444 + 1.133
+     - 31 groups pass; 95 cells added or moved, frozen ports, pins, outline
+       and tree unchanged; the project's checks in ``make signoff`` pass on
+       both revisions

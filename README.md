@@ -13,22 +13,23 @@ staging.
 
 ![routed layout](runs/final.png)
 
-**The base revision of the current RTL reads SIGNOFF PASS and passes
-sign-off's release bars** on the eighth routed pass with its clock round: the
-RTL of commit ad595fb (the repairs of four faults that failing bench cases
-showed on the seventh pass, and the late-frame drop revision's three status
-flip-flops; doc/design_review.rst, rows D1 to D4 and S7 to S17), built by the
-flow of commit f76e15a (`make gds`: the route repair, closure, sizing, limit
-and clock rounds on the routed design). The runs are the base's whole run in
-`make signoff SIGNOFF_FLAGS="--record -j 12"` (recorded in runs/signoff.csv)
-and `signoff run signoff/ttes.toml --release` (runs/eighth_release_signoff.txt),
-and the figures below come from them. The ECO on this base (gate edit of
-commit e19be5c, `make eco_gds`) failed its release run on the record check
-alone: 95 ECO cells against the 97 recorded for the ECO on the limit round;
-its recorded whole run in `make signoff` had not ended at this commit, and
-the ECO row below still gives the limit round's figures. `make check_clock`
-passes on both routed databases, and nothing is pending. The record of the
-pass is runs/eighth_pass.rst.
+**Both revisions of the current RTL read SIGNOFF PASS in one `make
+signoff`**, on the eighth routed pass with its clock round: the RTL of commit
+ad595fb (the repairs of four faults that failing bench cases showed on the
+seventh pass, and the late-frame drop revision's three status flip-flops;
+doc/design_review.rst, rows D1 to D4 and S7 to S17), built by the flow of
+commit f76e15a (`make gds`: the route repair, closure, sizing, limit and
+clock rounds on the routed design), and its ECO by the gate edit of commit
+e19be5c (`make eco_gds`). The run is `make signoff SIGNOFF_FLAGS="--record -j
+12"`: both whole sign-off runs, recorded in runs/signoff.csv, and the
+project's own checks on both routed databases, all passing
+(runs/eighth_make_signoff.txt); the figures below come from it. The base also
+passes sign-off's release bars (`signoff run signoff/ttes.toml --release`,
+runs/eighth_release_signoff.txt). The ECO's release run, started before its
+figures were recorded, failed the record check alone (95 ECO cells against
+the 97 of the ECO on the limit round); its run on the recorded figures had
+not ended at this commit. Nothing is pending. The record of the pass is
+runs/eighth_pass.rst.
 
 The seventh pass, the RTL of commit 65c0d26 built by the flow of commit
 423a895, read SIGNOFF PASS in both revisions and passed sign-off's release
@@ -47,9 +48,9 @@ this README replace it.
 
 ## Targets and results
 
-Layout figures come from the eighth pass's base sign-off run after its
-clock round (RTL of ad595fb, flow of f76e15a; `make signoff
-SIGNOFF_FLAGS="--record -j 12"`), unless the row names another run. Bench and synthesis figures are of the current RTL. "CI" is `.ci/run`.
+Layout figures come from the eighth pass's whole sign-off runs after its
+clock round (RTL of ad595fb, flow of f76e15a, ECO edit of e19be5c; `make
+signoff SIGNOFF_FLAGS="--record -j 12"`), unless the row names another run. Bench and synthesis figures are of the current RTL. "CI" is `.ci/run`.
 Records of the runs are in [runs/](runs/).
 
 | target | required | measured | run | state |
@@ -72,7 +73,7 @@ Records of the runs are in [runs/](runs/).
 | clock-pin slew | 150 ps at typical | 147.36 ps, 0 of 10,002 pins over | same run | met |
 | port-register skew | within 0.5 ns of the mean | 0.137 ns | same run | met |
 | clock insertion and skew | own bound: registers within 0.30 ns of the mean; SRAMs about 0.3 ns early | mean 1.861 ns at slow, registers 1.613 to 2.133 ns (0.272 ns after the mean, 0.248 ns before it); SRAMs 0.233 to 0.435 ns early, 0.323 ns on average | `make check_clock` on both final databases, in `make signoff` | met |
-| late-frame drop ECO | at most 300 cells added or moved, frozen ports, pins, outline and tree; the base's targets | 97 cells added or moved (sign-off's count), three new scan flip-flops on leaves beside the window-closed registers, 0 changes to ports, pins, pin order, outline and tree; setup +0.081 ns, hold +0.070 / +0.054 / +0.0197 ns; no slew, load or fanout miss; DRC, LVS, gatesim, IR (0.251%) pass; macro places, scan shift and late-term leaf checks pass | `signoff run signoff/ttes_eco.toml --record` (runs/eighth_eco_signoff.txt) | met, but for the clock skew bound as on the base |
+| late-frame drop ECO | at most 300 cells added or moved, frozen ports, pins, outline and tree; the base's targets | 95 cells added or moved (sign-off's count; the edit adds 92 and moves none), three new scan flip-flops on leaves beside the window-closed registers, 0 changes to ports, pins, pin order, outline and tree; setup +0.081 ns, hold +0.070 / +0.054 / +0.0093 ns; no slew, load or fanout miss; DRC, LVS, gatesim, IR (0.251%) pass; power 92.12 mW; clock skew, macro places, scan shift and late-term leaf checks pass | `signoff run signoff/ttes_eco.toml --record -j 12` in `make signoff` | met |
 
 ## What is closed and what is open
 
@@ -136,7 +137,7 @@ Closed:
   drivers of nets with a pin over its slew limit, and of SRAM inputs from 95%
   of theirs, one size up), the clock round (above), fill without decap cells,
   and the GDS with pins on the label layer. The eighth pass of this flow reads
-  SIGNOFF PASS and passes the release bars (above).
+  SIGNOFF PASS in both revisions in one `make signoff` (above).
 * Sign-off configuration: crossings of the register handshake and both resets,
   scan as inserted, the drop analysis fed only at the assumed chip strap
   crossings (integration notes).
@@ -150,7 +151,7 @@ Closed:
   window-closed register and after it in its scan chain, and its own sign-off
   configuration (`signoff/ttes_eco.toml`) with the frozen ports, pins, outline
   and clock tree (the three new sinks excepted, with the reason) and the
-  300-cell goal. On the eighth pass it reads SIGNOFF PASS.
+  300-cell goal. On the eighth pass it reads SIGNOFF PASS (95 cells).
 * Hand-off views (`make handoff`), built for both revisions of the eighth pass: GDS, LEF abstract with
   the L outline and the pin order of the integration notes (held by `make
   check_lef_pins`), Liberty models at slow, typical and fast, each written in
@@ -225,7 +226,7 @@ Debian's `rumur`.
 | `.ci/run` | the test command: model self-test, then `make ci` |
 | `make ci` | testbench, coverage and mutants through sign-off, the four-state reset check, the flow through placement, the floorplan, SRAM-input and feed-point checks and `signoff --early`; about 15 minutes on 8 threads |
 | `make gds` | the whole flow into `build/ttes/`: synthesis, floorplan, pins, macros, scan flip-flops, power grid, placement, scan stitching, clock tree, global and detailed route, repair on the routed design (route repair, closure, sizing, limit and clock rounds), fill, GDS; about 8 hours (seventh pass: synthesis to clock tree 19 min and global route 15 min at `THREADS=8`; at `THREADS=12` detailed route 1 h 20 min, route repair 1 h 30 min, closure round 2 h, sizing round 45 min, GDS 6 min; eighth pass: clock round 51 min at `THREADS=12`; the detailed route gave the same figures at 8 and 12 threads) |
-| `make signoff` | both revisions to GDS (`make gds`, `make eco_gds`), their hand-off views, the whole sign-off run of `signoff/ttes.toml` and `signoff/ttes_eco.toml`, and the project's own checks on each routed database; after the flow, about 1 h 30 min for each whole run and 1 h 10 min for the ECO |
+| `make signoff` | both revisions to GDS (`make gds`, `make eco_gds`), their hand-off views, the whole sign-off run of `signoff/ttes.toml` and `signoff/ttes_eco.toml` (options in `SIGNOFF_FLAGS`, such as `--record -j 12`), and the project's own checks on each routed database; after the flow, 3 h 20 min on the eighth pass with `ECO_THREADS=12` and `-j 12` (ECO 45 min, each whole run about 70 min, most of it in drc) |
 | `make eco`, `make eco_gds` | the late-frame drop revision into `build/eco/`: the patched RTL copy and its synthesis, the gate edit on the routed base, incremental route, fill, GDS |
 | `make handoff` | hand-off views of both revisions into `build/handoff/base/` and `build/handoff/eco/` |
 | `make check`, `make check_clock`, `make scan_shift` | floorplan and scan targets; clock skew, insertion and the window-closed leaves; scan shift simulation |
