@@ -668,3 +668,7 @@ hold 1,417 flip-flops with the three new ones), the floorplan, SRAM-input and
 reset-view checks on the base, the ECO's macro places and reset view, and
 ``make xcheck``. ``make signoff`` ended at about 04:08 UTC, 3 h 20 min after
 its start.
+
+``signoff run signoff/ttes_eco.toml --release -j 10``, started after ``make
+signoff`` had recorded the ECO: SIGNOFF PASS, 32 groups, the record within
+bounds (``eighth_release_signoff.txt``, its second ECO run).

@@ -23,12 +23,12 @@ clock rounds on the routed design), and its ECO by the gate edit of commit
 e19be5c (`make eco_gds`). The run is `make signoff SIGNOFF_FLAGS="--record -j
 12"`: both whole sign-off runs, recorded in runs/signoff.csv, and the
 project's own checks on both routed databases, all passing
-(runs/eighth_make_signoff.txt); the figures below come from it. The base also
-passes sign-off's release bars (`signoff run signoff/ttes.toml --release`,
-runs/eighth_release_signoff.txt). The ECO's release run, started before its
-figures were recorded, failed the record check alone (95 ECO cells against
-the 97 of the ECO on the limit round); its run on the recorded figures had
-not ended at this commit. Nothing is pending. The record of the pass is
+(runs/eighth_make_signoff.txt); the figures below come from it. Both revisions
+also pass sign-off's release bars (`signoff run --release`,
+runs/eighth_release_signoff.txt); the ECO's first release run, started before
+its figures were recorded, had failed the record check alone (95 ECO cells
+against the 97 of the ECO on the limit round), and its second, on the
+recorded figures, passes. Nothing is pending. The record of the pass is
 runs/eighth_pass.rst.
 
 The seventh pass, the RTL of commit 65c0d26 built by the flow of commit
