@@ -263,7 +263,10 @@ at most 13 cycles after its frame's last word, so the port takes its next
 64-byte frame at port rate. That figure comes from a cycle model of the slots
 over every phase of back-to-back frames on the three channels, which is not
 kept; the bench checks decision order and delivery over every phase at 1 Gb/s
-(run ``errors``, case E15) and port rate in run ``workload``.
+(run ``errors``, case E15), the order of two copies that end a cycle apart
+while a decision on the third channel, its write-back or the shared slot holds
+them, for each order of two channels and each phase of the slots (case E17),
+and port rate in run ``workload``.
 Frames of three words back to back on all three channels take every slot 0 to
 2 with link row reads, so a decision then waits until they stop.
 

@@ -953,6 +953,48 @@
     check_counters();
     order_strict = 0;
     case_end();
+
+    case_begin("E17 copies ending a cycle apart behind a decision on the third channel, at every phase of the slots");
+
+    // a copy of a link ends on one channel a cycle before its copy on another, and a frame of link 43 on the third
+    // channel ends up to three cycles before the first copy. its decision, its write-back and the shared slot can hold
+    // both copies' decisions past the cycle in which the second arrives, and the first copy must still be decided
+    // first. each order of two channels meets each lead of the third and each phase of the four-cycle table slots.
+    // links 44 to 51 take the copies in turn, so a link's frames are 800 cycles apart.
+    for (int link = 43; link < 52; link++) begin
+      table_write(TABLE_WINDOW, link, link_row(1, 1, 9'h0A5, 48'h0));
+      table_write(TABLE_WINDOW, 128 + link, record_row(16'd200, 48'h0));
+    end
+    order_strict = 1;
+    order_last = -1;
+    start = place_all(16, 40) + 3;
+    begun = 0;
+    for (first = 0; first < 3; first++)
+      for (second = 0; second < 3; second++)
+        if (second != first)
+          for (int lead = 0; lead < 4; lead++)
+            for (int phase = 0; phase < 4; phase++) begin
+              row_start = start + 100 * begun + phase;
+              data = data_frame(64, marker, ct_id(44 + begun % 8, 9'h0A5), new_tag());
+              copies.delete();
+              copies.push_back(send(first, data, row_start));
+              copies.push_back(send(second, data, row_start + 1));
+              entry = expect_frame($sformatf("E17 link %0d on channel %0d, then on %0d a cycle later, link 43 on %0d ending %0d cycles before, phase %0d",
+                                             44 + begun % 8, first, second, 3 - first - second, lead, phase),
+                                   data, 1, 0, 44 + begun % 8, ONE_OF, copies);
+              entry.want_channel = first;
+              void'(send_delivered($sformatf("E17 link 43 on channel %0d beside pair %0d", 3 - first - second, begun),
+                                   3 - first - second, data_frame(64, marker, ct_id(43, 9'h0A5), new_tag()),
+                                   row_start - lead, 1, 0, 43));
+              begun++;
+            end
+    for (int ch = 0; ch < 3; ch++)
+      lane_free[ch] = start + 100 * begun + 20;
+    wait_cycle(start + 100 * begun);
+    settle();
+    check_counters();
+    order_strict = 0;
+    case_end();
   endtask
 
   // sustained workload
@@ -1111,6 +1153,10 @@
     HostFrame frame;
     int seen_from;
     int seen_at;
+    longint release_time;
+    int first_start;
+    int line_end;
+    int length;
 
     case_begin("T1 transmit buffer");
     reg_write(REG_CT_MARKER, marker);
@@ -1482,6 +1528,39 @@
     table_expect(TABLE_RC, 1, 64'(32'(rc_release[0])), 64'hFFFF_FFFF);
     control(TX_ENABLE);
     clear_transmit_plan();
+    control(32'h0);
+    case_end();
+
+    case_begin("T11 rate-constrained frame started in the cycle in which the line becomes free");
+
+    // the frame of link 2 waits for its release, so it starts in a known cycle, and its length is chosen so that its
+    // line time ends exactly at the local time of a cycle. the frame of link 3 behind it, released long before, must
+    // start in that cycle, since the line is free at t once t reaches the end of the line time.
+    control(TX_ENABLE);
+    for (int part = 0; part < 3; part++) begin
+      release_time = local_time(cycle + 2000);
+      first_start = reach_cycle(release_time);
+      start_time = local_time(first_start);
+      length = 64 + 400 * part;
+      while (local_time(reach_cycle(start_time + line_time(length))) != start_time + line_time(length))
+        length++;
+      line_end = reach_cycle(start_time + line_time(length));
+      rc_link_setup(2, 0, release_time);
+      rc_link_setup(3, 0, 0);
+      began = rc_sent;
+      host_send(host_rc_frame(2, data_frame(length, marker, ct_id(2, 9'h0F0), new_tag())));
+      host_send(host_rc_frame(3, data_frame(64, marker, ct_id(3, 9'h0F0), new_tag())));
+      host_drain();
+      check(cycle + 20 < first_start, $sformatf("part %0d: frames queued after the release of link 2", part));
+      wait_cycle(first_start + 5 + words_of(length) + 4);
+      check(rc_sent == began + 1 && tx_start == first_start + 5,
+            $sformatf("part %0d: the %0d-byte frame of link 2 left in cycle %0d, expected %0d", part, length, tx_start,
+                      first_start + 5));
+      wait_transmit_idle();
+      check(rc_sent == began + 2 && tx_start == line_end + 5,
+            $sformatf("part %0d: the frame of link 3 left in cycle %0d, expected %0d, as the line time of link 2 ends at %0d ns",
+                      part, tx_start, line_end + 5, local_time(line_end)));
+    end
     control(32'h0);
     case_end();
   endtask

@@ -31,6 +31,12 @@ against the 97 of the ECO on the limit round), and its second, on the
 recorded figures, passes. Nothing is pending. The record of the pass is
 runs/eighth_pass.rst.
 
+Those whole sign-off runs, and the gate-level figures below, were made with
+the bench before cases E17 and T11 (runs/bench_faults.rst). The two cases pass
+on the RTL of both revisions (bench, coverage and mutants of the base, and the
+revision's bench) and at gate level on both synthesized netlists; they have
+not run on the routed netlists, whose databases were not rebuilt for them.
+
 The seventh pass, the RTL of commit 65c0d26 built by the flow of commit
 423a895, read SIGNOFF PASS in both revisions and passed sign-off's release
 bars (runs/seventh_pass_signoff.txt, runs/eco_signoff.txt,
@@ -64,7 +70,7 @@ Records of the runs are in [runs/](runs/).
 | global route | no overflow | 0 overflow | eighth pass, global route stage (runs/eighth_pass.rst) | met |
 | size | about 32,000 cells (ceiling 64,000) | 62,183 synthesized cells at `RX_WINDOWS` 8 | sign-off's size group | above the estimate, within the ceiling |
 | static IR drop | 3% per rail | 0.251% VDD, 0.240% VSS, fed only at the assumed strap crossings (599 VDD and 595 VSS points); power 92.09 mW at typical | same run | met |
-| gate-level simulation | every run, 4 starts, both netlists | 16 of 16 items pass (18 of 18 on the ECO) | both runs | met |
+| gate-level simulation | every run, 4 starts, both netlists | 16 of 16 items pass (18 of 18 on the ECO), with the bench before cases E17 and T11; with them, every run passes on the synthesized netlists (8 of 8, 9 of 9 on the ECO) and the routed netlists were not run (runs/bench_faults.rst) | both runs; `signoff run ... --only gatesim` | met before E17 and T11; routed netlists not run with them |
 | RTL check, equivalence | the final netlist matches the RTL; proved | pass | both runs | met |
 | DRC (kit's deck) | clean | 0 markers; 862 KLayout rules ran in the whole run, 590 in the release run; SRAMs as black boxes, density not checked | both runs | met |
 | LVS, routing check and extraction | clean | 0 opens, 0 shorts; every net wired and extracted | both runs | met |
@@ -107,9 +113,18 @@ Closed:
   which the core-ready synchronizer's two cycles after a register-port reset
   hide, and the core-reset view's second stage without reset, which makes the
   port see a core reset a cycle later and for which no case was found.
+  Outside sign-off's sample, case E17 fails with any of the three decision
+  order registers never loaded, and case T11 with the rate-constrained start
+  taking the line as free only once local time is past the end of its line
+  time, each fault planted alone in a scratch copy (runs/bench_faults.rst).
+  A fault of the same kind still passes every case: the slot match made strict
+  (`time_base > slot_time`), which sends a slot frame a cycle late only when
+  a slot time equals the local time of a cycle exactly; no case picks such a
+  slot time.
 * All 64 gate-level runs (eight runs, four starts, both netlists) pass on the
   routed netlists from the first pass on (sign-off's gatesim, seventh pass),
-  since the bench judges outputs only after reset.
+  since the bench judges outputs only after reset; with cases E17 and T11 they
+  have run on the synthesized netlists only.
 * Scan: eight chains stitched by location, seven on `clk_core` and one on
   `clk_reg`; the scan shift simulation (`make scan_shift`) flushes every chain
   of the routed netlist at 25 MHz.
