@@ -191,8 +191,9 @@ and the rest is decided at the frame's end.
      - EtherType 0x891D; the frame goes to clock synchronization, not to the host
      - PCF
    * - unknown link
-     - marker differs from ``CT_MARKER``, or the link row is not valid, or its
-       stored CT ID bits 15 to 7 differ
+     - marker differs from ``CT_MARKER`` as it stands in the cycle in which the
+       first word is held, or the link row is not valid, or its stored CT ID
+       bits 15 to 7 differ
      - UNKNOWN
    * - out of window
      - time-triggered link, no open window of the link at the timestamp, and the
@@ -320,9 +321,9 @@ settled in the same cycle in channel order A, B, C. A frame that needs no
 redundancy decision is settled two cycles after its last word is held. One that
 needs a decision is settled when the decision is done, 7 to 14 cycles after its
 last word, so it can follow a frame of another channel that ended up to 12
-cycles later. Frames of three words that follow back to back on all three
-channels take every table slot with link row reads, and a decision then waits
-until they stop. ``tvalid`` stays high from a frame's first beat to its last.
+cycles later. Frames of three or four words that follow back to back on all
+three channels take every table slot with link row reads, and a decision can
+then wait until they stop. ``tvalid`` stays high from a frame's first beat to its last.
 The port sustains one beat per cycle.
 
 Host transmit stream

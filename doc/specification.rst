@@ -267,8 +267,8 @@ kept; the bench checks decision order and delivery over every phase at 1 Gb/s
 while a decision on the third channel, its write-back or the shared slot holds
 them, for each order of two channels and each phase of the slots (case E17),
 and port rate in run ``workload``.
-Frames of three words back to back on all three channels take every slot 0 to
-2 with link row reads, so a decision then waits until they stop.
+Frames of three or four words back to back on all three channels take every
+slot 0 to 2 with link row reads, so a decision can then wait until they stop.
 
 An access issued in cycle t has its SRAM inputs in registers during t. The read
 data is registered beside the macro at the end of t + 1 and is available to

@@ -197,12 +197,12 @@ both sign-off runs and the project's checks.
 
 Weaknesses that fail no check, listed so that they are not lost:
 
-* Frames of three words back to back on all three channels take every
-  window-table slot with link row reads, so a redundancy decision waits until
-  they stop (e + 67 in the case run by a scratch probe of the RTL); the
-  interface and specification state it. The receive pipeline's bound of 24
-  cycles from a frame's last word to its descriptor holds only without such a
-  storm.
+* Frames of three or four words back to back on all three channels take every
+  window-table slot with link row reads, so a redundancy decision can wait
+  until they stop (571 cycles after the copy's last word in trains of 150
+  four-word frames, runs/receive_probes.rst). The interface and specification
+  state it. The receive pipeline's bound of 24 cycles from a frame's last word
+  to its descriptor holds only without such a storm.
 
 * Channel A's logic is spread along the west strip and the south instead of
   under its staging buffer, and the transmit buffers stand away from the host
