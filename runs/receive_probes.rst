@@ -13,7 +13,7 @@ and ``tb`` with the patch applied::
     tb/ttes_tb.sv -o probe
   obj_dir/probe +test=probe
 
-It ended ``BENCH PASS`` in 59,500 cycles.
+It ended ``BENCH PASS`` after 518 us of simulated time.
 
 Short-frame trains
 ------------------
